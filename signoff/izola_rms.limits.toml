@@ -60,3 +60,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 3.0
+
+# outline, fixed at RTL freeze: 53% starting utilization, 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 4133080.0
