@@ -28,6 +28,17 @@ port                   dir    meaning
 ``pix_out_data[29:0]`` out    three pixels, leftmost in bits 9:0
 ====================== ====== =========================================
 
+In the ECO revision the output pins are Metal3 pins of 0.72 x 0.2 um on the east edge of the die (x = 4,536.96 um), one every 3.78 um (nine Metal3 tracks). They lie in the middle of the channel between the bank rows, which is the only part of the east edge that the banks leave open on Metal1 to Metal4, and each one is on the row of its own output register, so every output wire runs straight east. They run from south to north in the order in which the base revision's pins run from west to east along the south edge, so the packer keeps its bit order when it moves east.
+
+======================= ==============================================
+pin                     centre, y (um)
+======================= ==============================================
+``pix_out_valid``       395.22
+``pix_out_sof``         399.00
+``pix_out_sol``         402.78
+``pix_out_data[n]``     406.56 + 3.78 n (516.18 for n = 29)
+======================= ==============================================
+
 West edge:
 
 ======================== ====== ============ ===========================================================

@@ -11,3 +11,5 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 08_clock_trunk.rst,buf_16 trunk to mid-channel and binary trunk,clock tree,21944,,,0.049,0.000,0.055,,,4529.28 x 910.98,
 09_balanced_tree.rst,wide gates cloned per tap and branches balanced,clock tree,22826,,,0.044,0.000,0.050,,,4536.96 x 910.98,
 10_first_full_pass.rst,frozen RTL to GDS and a whole sign-off run,GDS and sign-off,22792,31328,-0.293,-0.315,-3.339,-0.066,181,114,4536.96 x 910.98,55.5
+11_output_registers.rst,output registers in a column west of slot 2 and port buffers at their pins,detailed place,22792,29328,0.261,0.114,0.000,-0.516,,,4536.96 x 910.98,54
+11_output_registers.rst,ECO edits on the trial's global route (no detailed route),global route,22792,31656,0.188,,0.000,-0.004,,,4536.96 x 910.98,55.7

@@ -7,6 +7,8 @@ set_dont_use [get_lib_cells $dont_use]
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density
 source $::env(BLOCK_DIR)/capture.tcl
+source $::env(BLOCK_DIR)/outputs.tcl
+keep_with_loads
 
 save_stage 5_global_place
 report_stage 5_global_place
