@@ -19,7 +19,7 @@ SHELL := /bin/bash
 
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/flow.tcl
-CONSTRAINTS := $(wildcard constraints/$(BLOCK).*.sdc) /opt/signoff/sdc.tcl
+CONSTRAINTS := $(foreach mode,common func shift,constraints/$(BLOCK).$(mode).sdc) /opt/signoff/sdc.tcl
 
 .PHONY: synth floorplan place scan cts route gds final signoff check-floorplan-final check-clock-final check-scan-final check-reset-final ci-flow check-floorplan check-floorplan-bad FORCE
 
@@ -30,7 +30,7 @@ scan: $(BUILD_DIR)/8_stitch.odb
 cts: $(BUILD_DIR)/9_cts.odb
 route: $(BUILD_DIR)/11_route.odb
 gds: $(BUILD_DIR)/final.gds
-final: $(BUILD_DIR)/final.gds doc/layout.png
+final: $(BUILD_DIR)/final.gds doc/layout.png doc/congestion.png
 
 # Stages rerun when the content of their inputs changes, not their dates.
 # A stamp holds the inputs' hashes and is rewritten only when they differ.
@@ -53,13 +53,13 @@ $(STAMP_DIR)/$(1).in: $(3) FORCE
 	$$(call hash_inputs,$(3) $(FLOW_COMMON) $(FLOW_DIR)/stages/$(2).tcl $(4))
 
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1).in
-	$(OPENROAD) $(FLOW_DIR)/stages/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^(scan|chains|clock|floorplan):|: worst setup|: both clocks|GRT-0096|Total wire length|DRT-0199|Found .* net violations" || true; }
+	$(OPENROAD) $(FLOW_DIR)/stages/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^(scan|chains|clock|floorplan|route|outputs|keep_with_loads):|: worst setup|: both clocks|GRT-0096|Total wire length|DRT-0199|Found .* net violations" || true; }
 endef
 
 $(eval $(call openroad_stage,2_scan,scan,$(BUILD_DIR)/synth.v,))
 $(eval $(call openroad_stage,3_floorplan,floorplan,$(BUILD_DIR)/2_scan.odb,$(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl))
 $(eval $(call openroad_stage,4_pdn,pdn,$(BUILD_DIR)/3_floorplan.odb,$(BLOCK_DIR)/pdn.tcl))
-$(eval $(call openroad_stage,5_global_place,global_place,$(BUILD_DIR)/4_pdn.odb,$(BLOCK_DIR)/capture.tcl $(CONSTRAINTS)))
+$(eval $(call openroad_stage,5_global_place,global_place,$(BUILD_DIR)/4_pdn.odb,$(BLOCK_DIR)/capture.tcl $(BLOCK_DIR)/outputs.tcl $(CONSTRAINTS)))
 $(eval $(call openroad_stage,6_resize,resize,$(BUILD_DIR)/5_global_place.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,7_detail_place,detail_place,$(BUILD_DIR)/6_resize.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,8_stitch,stitch,$(BUILD_DIR)/7_detail_place.odb,$(BLOCK_DIR)/chains.tcl $(CONSTRAINTS)))
@@ -67,6 +67,8 @@ $(eval $(call openroad_stage,9_cts,cts,$(BUILD_DIR)/8_stitch.odb,$(BLOCK_DIR)/cl
 $(eval $(call openroad_stage,10_global_route,global_route,$(BUILD_DIR)/9_cts.odb,$(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
 $(eval $(call openroad_stage,11_route,detail_route,$(BUILD_DIR)/10_global_route.odb,$(BLOCK_DIR)/route.tcl))
 $(eval $(call openroad_stage,final,final,$(BUILD_DIR)/11_route.odb,$(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
+
+-include flow/eco.mk flow/views.mk
 
 # GDS and picture
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -82,6 +84,11 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
 
 doc/layout.png: $(BUILD_DIR)/final.gds $(FLOW_DIR)/stages/picture.py
 	klayout -zz -r $(FLOW_DIR)/stages/picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200
+
+# congestion map of the global routes
+doc/congestion.png: $(BUILD_DIR)/10_global_route.odb $(FLOW_DIR)/stages/congestion.tcl $(FLOW_DIR)/stages/congestion.py
+	CONGESTION_DATA=$(BUILD_DIR)/congestion.txt $(OPENROAD) $(FLOW_DIR)/stages/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1
+	python3 $(FLOW_DIR)/stages/congestion.py $(BUILD_DIR)/congestion.txt $@
 
 # Sign-off rebuilds whatever is out of date, down to the GDS, then runs the
 # command and the project's own checks. A check is a make target added to

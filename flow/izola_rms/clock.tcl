@@ -257,7 +257,10 @@ foreach net $trunk_nets {
 # leaf levels
 # The builder sees only the taps, the gated nets and cfg_clk. Clusters of 8
 # keep every clock net within the fanout limit of 8.
-set_wire_rc -clock -layer Metal5
+# The builder and the balance below see Metal4's RC. The clock wires below
+# the trunk route on Metal2 to Metal4, with twice Metal5's capacitance per
+# micron, and a tree balanced on Metal5 lost 0.27 ns of skew once extracted.
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 set built_nets cfg_clk
 foreach net [concat $tap_nets $gate_nets] {
@@ -268,6 +271,79 @@ clock_tree_synthesis -clk_nets $built_nets \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 set_propagated_clock [all_clocks]
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# wide clock nets
+# The builder can leave a root driving more than the fanout limit (16 pins
+# below one cloned gate in the first pass). Such a net's loads are split by
+# x into groups of at most 8, each behind a buffer of its own, ahead of the
+# branch balance below.
+set split_added 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(clkbuf_|clock_)} [$inst getName]] && [$master getName] ne "sg13g2_slgcp_1"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set box [$load getBBox]
+        lappend loads [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -real -index 1 $loads]
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set part [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $part {pin_name [lindex $load 0]}] \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_split_$split_added -net_name clock_split_net_$split_added
+      incr split_added
+    }
+  }
+}
+puts "clock: $split_added buffers split wide clock nets"
+
+# clock cells of the capture bands
+# A clock buffer or gate whose loads all lie in one capture band joins the
+# band's group, from the leaves up, so that the legalizer keeps it in the
+# band instead of in the single row between gain macro 0 and bank a0.
+set banded 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    set master [$inst getMaster]
+    if {![string match clkbuf_* [$inst getName]] && [$master getName] ne "sg13g2_slgcp_1"} continue
+    set group NULL
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        set load_group [[$load getInst] getGroup]
+        if {$load_group eq "NULL" || ($group ne "NULL" && $load_group ne $group) \
+          || ![string match capture_* [$load_group getName]]} {
+          set group NULL
+          break
+        }
+        set group $load_group
+      }
+    }
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr added
+    }
+  }
+  incr banded $added
+  if {!$added} break
+}
+puts "clock: $banded clock cells kept in the capture bands"
 detailed_placement
 estimate_parasitics -placement
 
@@ -300,9 +376,6 @@ proc branch_sinks {net} {
     }
   }
   return $pins
-}
-proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 set branches {}
 foreach net [concat $tap_nets $gate_nets] {
@@ -348,6 +421,18 @@ proc balance {name branches target} {
       }
       insert_buffer -buffer_cell $::delay_cell -load_pins [lmap iterm $inputs {pin_name $iterm}] \
         -location [list $x $y] -buffer_name clock_balance_$::balance_added -net_name clock_balance_net_$::balance_added
+      # A buffer at a bank's clock pin stands in the bank's capture band,
+      # which the legalizer keeps for the band's group. Outside the group
+      # it went across the gain macro from bank a0 (0.18 ns late).
+      set owner [[lindex $inputs 0] getInst]
+      if {[regexp {u_bank_([ab]\d)\.u_macro$} [$owner getName] -> bank]} {
+        set group [$::block findGroup capture_$bank]
+        if {$group ne "NULL"} {
+          foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { $group addInst [$iterm getInst] }
+          }
+        }
+      }
       incr ::balance_added
       incr added
     }

@@ -19,6 +19,16 @@ proc report_clock_sinks {name} {
       dict for {corner time} $corners { dict lappend times "$clock $corner" [sta::time_sta_ui $time] }
     }
   }
+  set file [open $::report_dir/$name.arrivals.txt w]
+  foreach pin [lsort -unique $pins] {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      dict for {corner time} $corners {
+        puts $file [format "%s %s %s %.4f" [get_full_name $pin] $clock $corner [sta::time_sta_ui $time]]
+      }
+    }
+  }
+  close $file
   set file [open $::report_dir/$name.clock.rpt w]
   set all {}
   dict for {key values} $times {

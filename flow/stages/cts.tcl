@@ -23,6 +23,16 @@ set_max_transition 1.0 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# reset synchronizer inputs
+# In shift mode the reset ports are clocked inputs with no hold exception,
+# while the flow reads the func constraints, where they have one. A delay
+# cell in front of each first stage covers the shift-mode hold.
+foreach sync {u_pix_reset_sync u_cfg_reset_sync} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_full_name [get_pins $sync.stage1_q*/D]] \
+    -buffer_name ${sync}_hold -net_name ${sync}_hold_net
+}
+keep_with_loads
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,6 +7,53 @@ read_constraints
 set_dont_use [get_lib_cells $dont_use]
 source $::env(BLOCK_DIR)/route.tcl
 
+# macro obstructions
+# The macros' LEF leaves tracks open on Metal2 to Metal4, where the first
+# pass routed signals across a gain macro into its Metal4 supply pins. Every
+# routing layer that a macro draws on is closed over it, except a strip
+# along its pin edge for pin access. Signals may still cross on Metal5.
+# The obstructions are made here because only the routers read them.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set pin_access 3.0
+set obstructed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set layers {}
+  foreach shape [$master getObstructions] { lappend layers [[$shape getTechLayer] getName] }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] { lappend layers [[$shape getTechLayer] getName] }
+    }
+  }
+  set pin_y0 1e12
+  set pin_y1 -1e12
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set pin_y0 [expr {min($pin_y0, [$box yMin])}]
+    set pin_y1 [expr {max($pin_y1, [$box yMax])}]
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  if {$pin_y1 - $y0 < $y1 - $pin_y0} {
+    set y0 [expr {$y0 + [um $pin_access]}]
+  } else {
+    set y1 [expr {$y1 - [um $pin_access]}]
+  }
+  foreach layer [lsort -unique $layers] {
+    set tech_layer [$tech findLayer $layer]
+    if {[$tech_layer getRoutingLevel] < 2} continue
+    odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1
+  }
+  incr obstructed
+}
+puts "route: $obstructed macros obstructed on [join [lsort -unique $layers] {, }]"
+
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/10_global_route.first.rpt
 estimate_parasitics -global_routing
@@ -22,12 +69,21 @@ set_max_transition 1.0 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+keep_with_loads
 detailed_placement
 
 # The incremental router ran over 15 minutes on these changes without
 # finishing, so the design is routed again from the start.
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/10_global_route.congestion.rpt
+
+# antennas
+# Diodes go in on the global routes. A failed repair is logged and the
+# stage goes on, so that the router and sign-off report what is left.
+if {[catch {repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
+  puts "route: repair_antennas stopped: $message"
+}
+
 estimate_parasitics -global_routing
 report_stage 10_global_route
 report_clock_sinks 10_global_route

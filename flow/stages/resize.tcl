@@ -7,6 +7,7 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 0
+keep_with_loads
 
 save_stage 6_resize
 report_stage 6_resize
