@@ -237,3 +237,85 @@ Floorplan
 The outline is a rectangle of 5:1 aspect, with its area fixed at RTL freeze from 53% utilization (standard-cell area of the scan-inserted netlist plus macro area, over the core) and 20 um core margins. The RTL is frozen at the state of commit ``47abb80``. Its scan-inserted netlist has 467,233 um2 of standard cells and the twelve macros 1,600,001 um2, so the core needs 3,900,441 um2 at 53%. Rounded to whole rows (3.78 um) and sites (0.48 um), the core is 4,496.64 x 865.62 um (53.1%) and the die 4,536.96 x 910.98 um, or 4,133,080 um2. The ten line banks (784.48 x 191.34 um) form two rows along the north and south core edges, slot s in column s from the west core edge, the north row unflipped and the south row mirrored in y, so every bank's pins face the channel between the rows. Five banks and two 60 um pin channels take 5 x 784.48 + 2 x 60 + 2 x 10 = 4,062 um of the core width, and the remaining width widens the gaps between banks. The two gain macros (416.64 x 118.78 um) stand at the channel's west end, 50 um from slot 0's banks.
 
 The power grid uses Metal1 rails, Metal5 straps and TopMetal1 stripes, which are the block's supply pins. Metal5 straps cross every macro's Metal4 supply pins. Over the standard cells the Metal1 rails reach the TopMetal1 stripes through via stacks, because Metal5 stripes there would block those stacks. Signals route on Metal1 to Metal5. TopMetal2 belongs to the top level.
+
+Output registers
+~~~~~~~~~~~~~~~~
+
+The 33 output registers drive the ``pix_out_*`` pins with nothing behind them but their port buffers. They stand in one column, one register to a row in the packer's pin order, from ``pix_out_valid`` in the lowest row to ``pix_out_data[29]`` in the highest. The column is 12 um west of slot 2's banks (x 1,896.96 um) and its 33 rows are centred on the channel (y 393.12 to 517.86 um), so each register sits on the row of its own east-edge pin in the ECO revision. Each port buffer stands in the row next to its own pin. Both are found by their connection to the ports and placed after global placement, and regions keep them there through legalization.
+
+The column must lie where both the base pins and the east edge are inside their budgets. From the mean clock arrival, a path to an output pin has the period less the setup uncertainty and the output delay: 8.47 - 0.25 - 3.8 = 4.42 ns to the south-edge pins and 8.47 - 0.25 - 4.6 = 3.62 ns to the east edge. The delay of a repeated wire was measured on the floorplanned database with chains of buffers at fixed spacing, timed in OpenSTA at the slow corner with the 5% late derate and the platform's wire RC for placement:
+
+=================== ======== ======== ======== ========
+ns per mm           250 um   500 um   700 um   1000 um
+=================== ======== ======== ======== ========
+``sg13g2_buf_4``    0.94     0.72     0.66     0.64
+``sg13g2_buf_8``    0.64     0.49     0.47     0.48
+``sg13g2_buf_16``   0.58     0.44     0.42     0.44
+=================== ======== ======== ======== ========
+
+Output paths use ``sg13g2_buf_8`` every 500 um, at 0.49 ns/mm. The register's clock-to-output into the first 500 um, the slower first repeater behind it and the port buffer into the 20 fF load add about 0.9 ns, so a path of L mm takes about 0.9 + 0.49 L ns.
+
+=========================== ========================= =========================
+figure                      base revision             ECO revision
+=========================== ========================= =========================
+pins                        south edge, x 910.5 to    east edge, y 395.2 to
+                            941.3 um                  516.2 um
+time to the pin             4.42 ns                   3.62 ns
+farthest register to pin    1.49 mm                   2.62 mm
+path estimate               1.63 ns                   2.18 ns
+margin                      2.79 ns                   1.44 ns
+reach at 0.49 ns/mm         7.2 mm                    5.5 mm
+=========================== ========================= =========================
+
+Both reaches exceed the length of the block, so the budgets alone allow any place, and the column is set by the data flow. It stands at the east end of the span between the output channel and the window, because its inputs come from the remosaic and binning units west of the window, the ECO's paths have 0.8 ns less time and are kept to 2.6 mm, and the channel east of slot 2 stays free for their repeaters. The estimate leaves out the clock. With 5% derate, a register and the mean-arrival reference that share only the trunk can differ by up to 0.1 x 2.6 = 0.26 ns at the slow corner (estimate), which both margins cover.
+
+ECO revision
+------------
+
+The next stepping moves the output packer east of the block. The ECO revision therefore moves every ``pix_out_*`` pin to the east edge and meets the tighter pixel budgets of 4.4 ns input delay and 4.6 ns output delay. The base revision stays as it was signed off, and both are delivered. The ECO revision is made by a script on a copy of the base revision's routed database, and the RTL and the base revision's scripts and database are not changed. It is timed in mode ``func_eco`` (``func`` with the ECO budgets) and ``shift``.
+
+Edits
+~~~~~
+
+The script makes these edits and no others:
+
+1. Every ``pix_out_*`` pin moves to the east edge, on Metal3, in the order and at the places given in the interface document (y 395.22 to 516.18 um), each on the row of its own output register.
+2. Each output's port buffer moves to the east core edge on its pin's row.
+3. Buffers that the base revision's repairs put between an output register and its port buffer are removed, and their loads are joined to their input nets. The antenna diodes on the output nets are removed too, because they stand along the old routes to the south edge.
+4. Five ``sg13g2_buf_8`` are added on every output, 500 um apart from the register's output along its row, the last one about 110 um from the port buffer.
+
+No flop is added, and no clock cell is added, resized or moved. The new cells are legalized with every other cell locked. The pixel inputs keep their places on the north edge and their paths are not changed. Nets whose pins changed or moved lose their wires and are routed again, and the fill is removed before the edits and placed again after routing.
+
+Budgets
+~~~~~~~
+
+Each output path runs straight east from its register (x 1,913.8 um at the register's output) to its pin (x 4,536.96 um), 2.62 mm. The inputs keep the base revision's paths.
+
+=============================== ===================== =====================
+figure                          output                input
+=============================== ===================== =====================
+port delay                      4.6 ns                4.4 ns
+time inside the block           3.62 ns               3.82 ns, less setup
+path                            register, 5 repeaters port buffer, input
+                                and the port buffer   register
+estimate at 0.9 + 0.49 ns/mm    2.18 ns
+clock variation (estimate)      up to 0.26 ns
+margin                          1.18 ns
+=============================== ===================== =====================
+
+The time inside the block counts from the mean clock arrival at the slow corner, with 0.25 ns setup uncertainty and 5% derate on cells and wires. Hold is checked at the fast corner against an output delay of 0 ns and 0.05 ns uncertainty, and every output path has at least five repeaters and the port buffer behind its register.
+
+Counts
+~~~~~~
+
+==================== ============================================================
+count                expected
+==================== ============================================================
+cells added          165, five on each of the 33 outputs
+cells moved          33, the port buffers
+cells resized        none
+cells removed        the base revision's buffers and antenna diodes on the output nets, as found
+nets rerouted        231: the 33 register nets, the 33 port nets and the 165 new nets
+==================== ============================================================
+
+The 198 cells added or moved are about 0.65% of the base revision's placed cells, against the limit of 3%. The repeaters stand in 33 rows of the channel, which east of slot 2 carries only the bank capture paths, and every output wire has its own row of nine Metal3 tracks.

@@ -1,0 +1,48 @@
+# ECO revision: the output bus on the east edge
+# It is made from a copy of the base revision's routed database in a folder
+# of its own, so the base revision stays as it was signed off.
+ECO_DIR := build/$(BLOCK)_eco
+ECO_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco
+ECO_CHECKS ?= check-clock-eco check-scan-eco check-reset-eco
+ECO_INPUTS = $(ECO_DIR)/base.odb $(FLOW_COMMON) $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/stages/eco_edit.tcl \
+  $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS) constraints/$(BLOCK).func_eco.sdc
+
+.PHONY: eco signoff-eco $(ECO_CHECKS)
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/base.odb: $(BUILD_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
+	cp $< $@
+
+$(ECO_DIR)/stamps/final.in: $(ECO_DIR)/base.odb FORCE
+	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.in
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/stages/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^eco:|: worst setup|: both clocks|DRT-0199|Found .* net violations" || true; }
+
+# the same stream step as the base revision's
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
+	klayout -zz -r $(FLOW_DIR)/stages/stream.py -rd def_file=$(ECO_DIR)/final.def -rd out=$@ -rd top=$(BLOCK) \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" 2>&1 | tee $(ECO_DIR)/logs/stream.log | grep -E "^stream:|ERROR|rror"
+
+# Sign-off of the ECO revision and its own checks. The floorplan check is
+# the base revision's and is not run here, because the output pins have
+# left the south edge.
+signoff-eco: eco
+	status=0; \
+	signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+check-clock-eco: $(ECO_DIR)/final.odb
+	CLOCK_DB=$(ECO_DIR)/final.odb $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(ECO_DIR)/logs/check_clock.log | { grep -E "^(PASS|FAIL)" || true; }
+
+check-scan-eco: $(ECO_DIR)/final.gds
+	scripts/scan_shift $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/final.v
+
+check-reset-eco: $(ECO_DIR)/final.gds
+	scripts/reset_xcheck $(ECO_DIR)/final.v
