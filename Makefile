@@ -21,7 +21,7 @@ OPENROAD := openroad -no_init -exit
 FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/flow.tcl
 CONSTRAINTS := $(foreach mode,common func shift,constraints/$(BLOCK).$(mode).sdc) /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan place scan cts route gds final signoff check-floorplan-final check-clock-final check-scan-final check-reset-final ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place scan cts route gds final signoff signoff-base check-floorplan-final check-clock-final check-scan-final check-reset-final ci-flow check-floorplan check-floorplan-bad FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/4_pdn.odb
@@ -90,15 +90,28 @@ doc/congestion.png: $(BUILD_DIR)/10_global_route.odb $(FLOW_DIR)/stages/congesti
 	CONGESTION_DATA=$(BUILD_DIR)/congestion.txt $(OPENROAD) $(FLOW_DIR)/stages/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1
 	python3 $(FLOW_DIR)/stages/congestion.py $(BUILD_DIR)/congestion.txt $@
 
-# Sign-off rebuilds whatever is out of date, down to the GDS, then runs the
-# command and the project's own checks. A check is a make target added to
-# PROJECT_CHECKS, and every one of them runs even after a failure.
+# Sign-off rebuilds whatever is out of date, down to both revisions' GDS and
+# views, then runs the command on both revisions side by side and the
+# project's own checks. A check is a make target in PROJECT_CHECKS or
+# ECO_CHECKS, and every one of them runs even after a failure.
+# SIGNOFF_FLAGS passes --record or --release through.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(NUM_THREADS)
 PROJECT_CHECKS ?= check-floorplan-final check-clock-final check-scan-final check-reset-final
 
-signoff: final
+signoff: final eco views
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOG_DIR)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/$(BLOCK)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_DIR)/logs/signoff.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(LOG_DIR)/signoff.log $(ECO_DIR)/logs/signoff.log; \
+	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+signoff-base: final
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -1,41 +1,133 @@
 Izola-RMS integration notes
 ===========================
 
-These notes are for the owner of the logic die that places two ``izola_rms`` instances. The block is delivered as a hard macro with its GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, gate-level netlist and SDC.
+``izola_rms`` is delivered to the owner of the logic die as a hard macro in two revisions. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan. The ECO revision moves the same outputs to the east edge for the next stepping, in which the packer moves east, and meets the tighter pixel budgets of that floorplan. Both revisions have the same cell name, ports, function, outline, power grid, clock tree and scan chains, so either one fits the same place in the die.
 
-Placement and pins
-------------------
+The current floorplan of the packer selects the base revision, and the die is built with the views of the base revision. When the top-level owner approves the floorplan of the next stepping, all views of the base revision are replaced by those of the ECO revision, which have the same file names (see Views). At the boundary only the output pins and the pixel budgets change.
 
-The block is a 5:1 rectangle between the readout sequencer (north) and the output packer (south). The pixel inputs enter the north edge in the channel between line-bank slots 1 and 2. In the base revision the pixel outputs leave the south edge in the channel between slots 0 and 1, inside the west third. The clocks, resets, scan ports and the AXI4-Lite port enter the west edge in the middle band of the channel. The port list is in the interface document.
+Pins
+----
 
-The output packer's floorplan for the next stepping, which moves the packer east, is not yet approved. The base revision is the one the current packer floorplan selects.
+The block is a 5:1 rectangle of 4,536.96 x 910.98 um, placed unflipped between the readout sequencer (north) and the output packer. Every signal pin is 0.2 um wide and reaches 0.72 um into the block from its edge. The table gives the centres of the pins along their edge, from the lower left corner of the die, as placed in the database.
 
-Clocks
-------
+======================================== ======== ======= ==================== =====================================================
+pins                                     edge     layer   centres (um)         order
+======================================== ======== ======= ==================== =====================================================
+``pix_in_*``                             north    Metal2  x 1,884.96 to        west to east: ``valid``, ``sof``, ``sol``,
+                                                          1,915.68, 0.96 pitch ``data[0]`` to ``data[29]``
+``pix_out_*``, base revision             south    Metal2  x 910.56 to 941.28,  west to east: ``valid``, ``sof``, ``sol``,
+                                                          0.96 pitch           ``data[0]`` to ``data[29]``
+``pix_out_*``, ECO revision              east     Metal3  y 395.22 to 516.18,  south to north, in the same order
+                                                          3.78 pitch
+clocks, resets, scan, AXI4-Lite          west     Metal3  y 409.50 to 517.86,  south to north, as listed below
+                                                          0.84 pitch
+======================================== ======== ======= ==================== =====================================================
 
-``pix_clk`` (118 MHz) and ``cfg_clk`` (``pix_clk`` divided by two) must come from one source, with ``cfg_clk`` rising with every second ``pix_clk`` edge, because the block times the paths between them as synchronous with one ``pix_clk`` period. The top balances the block's clock pins against its neighbours from the block's insertion delay, which the specification bounds at 3.0 ns with at most 0.6 ns of skew over every sink, SRAM clock pins included. The block's sign-off assumes a driver no stronger than ``sg13g2_buf_2`` on each clock pin.
+The pixel inputs enter the north edge in the channel between line-bank slots 1 and 2, and the outputs of the base revision leave the south edge in the channel between slots 0 and 1, inside the west third. The east-edge pins of the ECO revision are given one by one in the interface document. They lie in the middle of the channel between the bank rows, each on the row of its output register. The pixel inputs keep their north-edge places in both revisions.
 
-Port budgets
-------------
-
-The budgets below count from the block's mean clock arrival, as the block's sign-off times them. The top must leave the block at least these windows.
-
-=================== ============ ============ =========
-ports               clock        input delay  output delay
-=================== ============ ============ =========
-``pix_in_*``        ``pix_clk``  3.8 ns       
-``pix_out_*``       ``pix_clk``               3.8 ns
-``s_axi_*``         ``cfg_clk``  7.5 ns       7.5 ns
-=================== ============ ============ =========
-
-Each port is timed with an ``sg13g2_buf_2`` driver and a 20 fF load. ``pix_in_*`` ports go straight into registers and ``pix_out_*`` ports come straight from registers.
-
-Resets and test
----------------
-
-``pix_rst_n`` and ``cfg_rst_n`` are active low and may change at any time, since the block synchronizes both edges of each to its own clock. Each must be held low for at least three cycles of its own clock with the clock running, and the domain enters and leaves reset two edges after the input changes. Either domain may be reset alone, with the outcomes given in the specification. In test, ``scan_mode`` bypasses the two reset synchronizers, and ``scan_en`` enables shift on eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) at 25 MHz on both clock ports. While ``scan_en`` is high every SRAM is disabled.
+The west-edge pins run from south to north in this order: ``s_axi_araddr[0]`` to ``[12]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[0]`` to ``[31]``, ``s_axi_rresp[0]`` and ``[1]``, ``s_axi_rvalid``, ``s_axi_rready``, ``scan_in[0]`` to ``[7]``, ``pix_rst_n``, ``pix_clk``, ``scan_en``, ``scan_mode``, ``cfg_clk``, ``cfg_rst_n``, ``scan_out[0]`` to ``[7]``, ``s_axi_awaddr[0]`` to ``[12]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[0]`` to ``[31]``, ``s_axi_wstrb[0]`` to ``[3]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[0]`` and ``[1]``, ``s_axi_bvalid``, ``s_axi_bready``. The clock pins are therefore in the middle of the band, ``pix_clk`` at y 459.90 um and ``cfg_clk`` at y 462.42 um.
 
 Power
 -----
 
-The supplies VDD and VSS are TopMetal1 stripes, which the top joins from TopMetal2. The block uses no TopMetal2. The specification allows 3% static drop per rail inside the block, so the top's own grid must stay within the die's total budget less that share.
+The supplies ``VDD`` and ``VSS`` are TopMetal1 stripes of the block, which run north to south over the core from y 22.46 to 888.52 um and are its supply pins. Each stripe is 4.0 um wide. The first ``VSS`` stripe lies at x 31.76 to 35.76 um and the first ``VDD`` stripe 10 um east of it. Each net repeats every 75.6 um, with 60 stripes per net (the last ``VDD`` stripe at x 4,502.16 to 4,506.16 um). The block uses no TopMetal2, which is left to the top. The top joins the stripes from its TopMetal2 grid with vias only, for example by a macro grid in OpenROAD with ``add_pdn_connect`` between TopMetal2 and TopMetal1.
+
+The specification allows 3% static drop per rail from the supply of the die to any cell, and the drops of the top grid and of the block grid add. The share of the block is its own drop with the supply held at its TopMetal1 pins, at the power of the workload run, as the sign-off check ``ir`` measures it. The top grid may use the rest of the 3%.
+
+========= ==================================== ====================================
+rail      base revision, own drop              ECO revision, own drop
+========= ==================================== ====================================
+``VDD``   to be filled from the final run      to be filled from the final run
+``VSS``   to be filled from the final run      to be filled from the final run
+========= ==================================== ====================================
+
+Clocks
+------
+
+``pix_clk`` (118 MHz) and ``cfg_clk`` (``pix_clk`` divided by two) must come from one source, with ``cfg_clk`` rising with every second ``pix_clk`` edge, because the block times the paths between them as synchronous with one ``pix_clk`` period. The top balances the clock pins of the block against both neighbours from the insertion delays below. The specification bounds the insertion delay at 3.0 ns and the skew at 0.6 ns at every corner. Each figure covers every register and SRAM clock pin of both clocks, midway between early and late arrival, as the clock report of the project gives it on the final database of each revision. The ECO does not touch the clock tree, so the two revisions must agree within the extraction.
+
+=========== ==================================== ====================================
+corner      base revision, insertion and skew    ECO revision, insertion and skew
+=========== ==================================== ====================================
+slow        to be filled from the final run      to be filled from the final run
+typical     to be filled from the final run      to be filled from the final run
+fast        to be filled from the final run      to be filled from the final run
+=========== ==================================== ====================================
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the registers of the block, as its sign-off times them, and the top must leave the block at least these windows. Every minimum input and output delay is 0 ns. Each port is timed with an ``sg13g2_buf_2`` driver, the clock ports included, and a 20 fF load.
+
+========================================= ============ ============== ============== ================
+ports                                     clock        base revision  ECO revision   delay
+========================================= ============ ============== ============== ================
+``pix_in_*``                              ``pix_clk``  3.8 ns         4.4 ns         input
+``pix_out_*``                             ``pix_clk``  3.8 ns         4.6 ns         output
+``s_axi_*``                               ``cfg_clk``  7.5 ns         7.5 ns         input and output
+``scan_en``, ``scan_in*``, ``scan_out*``  ``pix_clk``  1.7 ns         1.7 ns         input and output
+========================================= ============ ============== ============== ================
+
+``pix_in_*`` ports go straight into registers, and ``pix_out_*`` ports come straight from registers through their port buffers. ``pix_rst_n`` and ``cfg_rst_n`` have a bound of 4.0 ns from the port to the first synchronizer stage in place of a clocked budget. In scan shift every port is timed at 8.0 ns against the 40 ns shift clock.
+
+Resets and test
+---------------
+
+``pix_rst_n`` and ``cfg_rst_n`` are active low and may change at any time, since the block synchronizes both edges of each to its own clock. Each must be held low for at least three cycles of its own clock with the clock running, and the domain enters and leaves reset two edges after the input changes. Either domain may be reset alone, with the outcomes given in the specification.
+
+In test, ``scan_mode`` bypasses the two reset synchronizers, and the reset ports then drive the resets of the domains directly. ``scan_en`` enables shift on eight chains at 25 MHz on both clock ports and holds every SRAM disabled. Both are held at 0 in functional operation. No chain changes clock, so none has a lockup latch.
+
+====== ================================= ============ ==========
+chain  ports                             clock        scan flops
+====== ================================= ============ ==========
+0 to 6 ``scan_in[n]`` to ``scan_out[n]`` ``pix_clk``  656 each
+7      ``scan_in[7]`` to ``scan_out[7]`` ``cfg_clk``  186
+====== ================================= ============ ==========
+
+The chains hold all 4,778 flops and are the same in both revisions. The flow writes the chain and position of every flop to ``scan_chains.txt`` in the build folder of the base revision.
+
+Left to the top
+---------------
+
+The GDS of the block has filler cells but no metal or active fill, and the sign-off of the block did not check density. The top must fill the area of the block together with the rest of the die and check density over it.
+
+The abstract carries no antenna values, so a net that the top routes to a pin of the block can break the antenna rule in the GDS while the antenna check of the top passes. The top must place an ``sg13g2_antennanp`` beside each input pin of the block and beside each gate that an output of the block drives, before global routing. Its GDS must be checked with an antenna deck that does not count a diode joined only through a higher metal.
+
+The top also builds the TopMetal2 grid over the block and joins it to the TopMetal1 stripes, balances ``pix_clk`` and ``cfg_clk`` against the insertion delay of the block, and holds ``scan_en`` and ``scan_mode`` low outside test.
+
+Views
+-----
+
+``make views`` builds the views of both revisions, ``make views-base`` those of the base revision and ``make views-eco`` those of the ECO revision. Each set is written from the routed database of its revision (``final.odb`` and ``final.gds``) into a ``views`` folder beside it, and is rebuilt when the content of the database, the constraints or the view scripts changes. A view that cannot be built or fails its check stops the target. No view is committed.
+
+============================================ ======================================================= ==================
+view                                         base revision, in ``build/izola_rms/views/``            target
+============================================ ======================================================= ==================
+layout                                       ``izola_rms.gds``                                       ``views-base``
+abstract                                     ``izola_rms.lef``                                       ``views-base``
+gate netlist with supply ports               ``izola_rms.v``                                         ``views-base``
+parasitics at slow, typical and fast         ``izola_rms.slow.spef``, ``izola_rms.typ.spef``,        ``views-base``
+                                             ``izola_rms.fast.spef``
+timing models at slow, typical and fast      ``izola_rms.slow.lib``, ``izola_rms.typ.lib``,          ``views-base``
+                                             ``izola_rms.fast.lib``
+constraints, functional mode                 ``izola_rms.func.sdc``                                  ``views-base``
+constraints, scan shift                      ``izola_rms.shift.sdc``                                 ``views-base``
+============================================ ======================================================= ==================
+
+The ECO revision has the same views under the same names in ``build/izola_rms_eco/views/``, built by ``views-eco``, except that its functional constraints are ``izola_rms.func_eco.sdc``.
+
+The corners are the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners of the kit, with the SRAM views at 125 C, 25 C and -55 C. The parasitics are extracted with the extraction rules of the OpenROAD platform, which the flow also uses for its final timing and which describe the nominal corner. The kit also ships minimum, nominal and maximum rules for LibreLane (``ihp-sg13g2.min``, ``.nom`` and ``.max``). These are not used directly, because they give about twice the wire capacitance of the platform rules, so the models would not agree with the timing of the flow. For the slow and fast corners the extracted resistance, coupling capacitance and ground capacitance are scaled instead by the median ratios of the maximum and minimum rules of the kit to its nominal rules.
+
+======== ============ ===================== ===================
+corner   resistance   coupling capacitance  ground capacitance
+======== ============ ===================== ===================
+slow     1.17         1.10                  1.16
+typical  1.0          1.0                   1.0
+fast     0.83         0.90                  0.85
+======== ============ ===================== ===================
+
+The constraints are those of the mode, read on the routed database with the slow and fast parasitics and written out again, so they contain numbers only and source no other file. Each port budget is written with the clock pin of the register nearest the mean clock arrival as its ``-reference_pin``, which holds at every corner. The clocks are propagated, and the 5% derates, the case analysis of the mode and the drivers and loads of the block sign-off are kept. The build reads each file back alone on the database and fails on a warning, or when the file written again differs.
+
+Each timing model is written from the functional constraints in a session that loads one corner only, because with several corners loaded OpenSTA gives the fast model the clock-to-output of the slow corner. The driving cells of the two clock ports are left out of the constraints of the models, since a model would count them into every arc and the top adds its own drivers. The models contain the clock insertion delay of the block and its 5% derates. The build compares the largest clock-to-output of the slow and fast models and fails when the fast one is not under 0.75 of the slow one. Scan shift has constraints but no model.
+
+The abstract blocks every layer from Metal1 to TopMetal1 over the shapes of the block and leaves TopMetal2 open. Its pins are the signal pins on Metal2 and Metal3 and the supply pins on TopMetal1. The netlist has the supply ports ``VDD`` and ``VSS`` and leaves out the filler cells.

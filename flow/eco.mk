@@ -34,7 +34,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
 # left the south edge.
 signoff-eco: eco
 	status=0; \
-	signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
