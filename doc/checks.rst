@@ -49,7 +49,7 @@ Each corner of ``flow/izola_rms/setup.tcl`` (slow 1.08 V 125 C, typical, fast 1.
 The sinks are every register clock pin, every ``A_CLK`` of the twelve SRAM macros included (``all_registers -clock_pins``, 4,790 pins). Each is traced from ``pix_clk`` or ``cfg_clk`` through buffers, inverters, delay cells and the ``CLK`` pin of clock gates, so the registers behind a gate count and the gate does not. A sink below an odd number of inverters is timed on its falling arrival. The insertion delay is the latest arrival at any sink, and the skew is the latest minus the earliest arrival over both clocks together, because ``cfg_clk``'s tree is built to ``pix_clk``'s insertion delay. The check fails at any corner where:
 
 - the insertion delay is over 3.0 ns or the skew is over 0.6 ns (the specification's limits)
-- a net of the clock network drives more than 8 pins, the fanout limit of the kit's Liberty, which means that no tree has been built
+- a net of the clock network drives more than 8 pins, the fanout limit of the kit's Liberty, which means that no tree has been built (antenna diodes on a clock net are not counted, as in sign-off's fanout check, since they add capacitance and no load)
 - the clock network loops, or a register clock pin is not reached from a clock port, or is reached by more than one clock
 
 For each corner the script prints a table of sinks, earliest and latest arrival and skew for each clock and for both, and the latest and earliest sink. On the scratch tree below, its slow figures for ``pix_clk`` (4.197 to 4.816 ns) were the same as those of ``report_clock_latency`` in the same session.

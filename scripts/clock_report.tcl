@@ -103,6 +103,8 @@ puts "corner $corner ([dict get $corner_cells $corner]), $parasitics"
 # tree
 # The tree is traced through buffers, inverters, delay cells and clock gates.
 # A net that drives more pins than the kit's fanout limit has no tree built.
+# Antenna diodes are not counted, since they add capacitance and no load,
+# as sign-off counts them too.
 proc passes_clock {inst pin} {
   set master [[$inst getMaster] getName]
   if {[string match *lgcp* $master]} { return [expr {$pin eq "CLK"}] }
@@ -124,7 +126,7 @@ foreach port {pix_clk cfg_clk} {
     set visited([$net getId]) 1
     set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr loads }
     }
     if {$loads > $max_fanout} {
       lappend fanout_faults "net [$net getName] drives $loads pins"
