@@ -82,3 +82,83 @@ The block plan was read against the requirements before design work started, by 
      - serious
      - The block records whether a complete row 0 set has been read into the cache since the last frame end, abandoned frame or pixel reset. Once one has, a ``pix_in_sof`` cancels the fill in progress and any fill pending behind it, and the frame starts with the cache as it stands. A fill writes the six gains of a zone into the cache in one cycle, and the specification gives which zone columns a cancelled fill has written. A fill takes its whole snapshot, the zone column of pixel 0 included, in the cycle in which it starts. A ``pix_in_sof`` before a complete set is cached still drops the frame, as in R5.
      - bench run ``test=gain_seq`` (bench checks added with this change); frame-control examples of ``model/check_model.py``
+
+ECO plan
+--------
+
+The ECO revision's plan (the specification's output register places and its ECO section, with the interface's east-edge pin order) was read against the requirements alone in the same way, by working cases through it: budgets at both corners, hold at the fast corner, the counts against the 3% limit, the frozen clock tree, routing room at the east end and the pin order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO budgets count from the mean clock arrival, but the plan did not say how the constraints apply it at each corner. Without any clock latency, setup would read 3.62 - 2.6 - 0.13 - 2.18 = -1.29 ns, and with one slow-corner figure at both corners fast hold would fail by about 0.45 ns on every output.
+     - minor
+     - No fault in the constraints: ``at_mean_arrival`` gives each port delay a ``-reference_pin`` on the register nearest the mean at every corner, so setup counts from its slow arrival and hold from its fast one. On the routed base the reference arrives at 2.453 ns slow and 1.040 ns fast (mean 2.338 and 1.093 ns). The specification now states the reference and these figures.
+     - ``flow/stages/eco.tcl`` on the routed base (outputs 2.000 ns of setup slack at 4.6 ns, inputs 2.209 ns at 4.4 ns) and ``func_eco`` timing of the routed ECO revision (hold 0.464 ns on the outputs, 0.207 ns on the inputs), all extracted; run record ``runs/11_output_registers.rst``
+   * - E2
+     - Removing the fill before the edits and placing it again after routing would put every filler (tens of thousands) into the added-or-moved count, far over the 3% limit of about 960 cells.
+     - note
+     - No fault in the count: sign-off's ``frozen`` leaves fillers out. A trial with all 132,298 fillers removed and 132,346 placed again read the same ``cells_added`` 165, ``cells_moved`` 33 and ``placed_cells`` 31,656 as without fill. The specification now says filler cells, and the script prints them on a line of their own.
+     - ``signoff run --only frozen,placement`` on the filled trial databases; ``eco: fillers removed 132344, placed 132295`` on the routed base
+   * - E3
+     - The input budget was not worked. The input delay rises by 0.6 ns, the edits allow no input change, and a base input path with less than about 0.9 to 1.5 ns of slack would fail in ``func_eco`` with no remedy. The minimum input delay for hold was not given.
+     - minor
+     - Worked from the routed base: the worst ``pix_in_*`` setup slack is 2.811 ns at 3.8 ns, so 2.211 ns at 4.4 ns, with the clock term inside it. Minimum input and output delays are 0 ns, and input hold slack is 0.209 ns. An input that missed could take a larger port buffer, counted as resized, but none needs one.
+     - ``func`` and ``func_eco`` timing of the routed base, extracted; ``flow/stages/eco.tcl`` on the routed base (inputs 2.210 ns at 4.4 ns)
+   * - E4
+     - The clock variation of 0.1 x 2.6 = 0.26 ns covers derate only and leaves out each register's own offset from the mean arrival, which the skew limit allows up to 0.6 ns. The figure has no source.
+     - minor
+     - The clock term is now measured as the register's late arrival less the reference register's, both with 5% derate. On the routed base the 33 output registers arrive 0.173 ns before to 0.005 ns after the reference at the slow corner and up to 0.075 ns before it at the fast corner. The expected output margin becomes 1.43 ns.
+     - ``func_eco`` timing of the routed base and of the ECO revision, extracted
+   * - E5
+     - Each register drives the first 500 um itself. An X1 flop at about 1.8 ns/mm would take about 0.9 ns there and give the first repeater a 2.5 to 3 ns transition (estimate), over the slew limit.
+     - none
+     - No change to the edits. The base revision's repair left every output register an ``sg13g2_sdfrbpq_2``. In the routed ECO revision the first repeater sees at most 0.351 ns of slew at the slow corner (limit 2.5 ns), and clock to first repeater takes 0.52 ns on ``pix_out_data[29]``.
+     - ``func_eco`` timing of the routed ECO revision, extracted; sign-off check ``electrical`` (not yet run on the ECO revision)
+   * - E6
+     - The disturbed count left out removed cells and any diodes that antenna repair adds, and gave no bound on them.
+     - minor
+     - A disturbed cell is added, resized, moved or removed, antenna diodes included, and the script stops above 3% of the base's standard cells. Antenna repair runs up to three rounds, as in the base, and its diodes count as added. Sign-off leaves removed diodes out of its counts, and its goal now holds the sum of all four kinds. The routed base gave 165 added, 33 moved, 65 removed (32 of them diodes), 263 in all, 0.83%.
+     - ``flow/stages/eco.tcl`` line ``eco: routed: ...``; sign-off ``frozen`` on the ECO revision (165 added, 33 moved, 33 removed, ``eco_disturbed_pct`` 0.73); a trial with the repeaters 20 um apart stopped at 13.79%
+   * - E7
+     - Rerouting could take up clock wires beside the new nets, and the plan defined no check of the clock wires or of insertion delay and skew after the ECO.
+     - serious
+     - Confirmed on the routed base: the detailed router took up all 233 trunk and balance nets (non-default rule), moved 17 of them, and shifted sinks by up to 0.163 ns (skew 0.355 to 0.438 ns slow). With the rule off it kept their shapes but wrote 194 of them back at the default width. The script now takes the rule off while the router runs, puts each net's own wire and rule back once its shapes are found unchanged, stops on any clock wire that differs from the base, and stops when the latest arrival or the skew over both clocks moves more than 10 ps at either corner.
+     - ``flow/stages/eco.tcl`` on the routed base: clock wires changed 0, insertion and skew within 1 ps at both corners; sign-off ``frozen`` (``clock_tree``)
+   * - E8
+     - An output register's net may also feed the next flop's scan input. If the repeaters took every load of that net, the scan chain would pass through 2.6 mm of repeaters and the port buffer.
+     - note
+     - The script already moved only the port buffer's input behind the repeater chain. The specification now says so: the register's net keeps its other loads (the scan input of the next flop on every output in the routed base).
+     - every register net of the routed ECO revision holds the first repeater and one scan input; sign-off check ``equiv`` against the base revision's final netlist and ``scripts/scan_shift`` on the ECO netlist (not yet run)
+   * - E9
+     - The east-edge pin order is an assumption, since the top-level owner has not approved the next stepping's floorplan, and the plan gave no fallback for another order.
+     - minor
+     - The interface document marks the order as the packer's current one, to be confirmed with that floorplan. Another order changes only the ECO script's pin list: the port buffer and repeaters follow the pin's row and the register's net turns to it at the register end, with the same counts.
+     - ``doc/interface.rst``, east edge
+   * - E10
+     - The pins at y 395.22 um and up lie on a 0.42 um Metal3 grid, but the plan did not name the track definition that the flow uses.
+     - note
+     - The floorplan's ``make_tracks`` sets Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the die origin, and Metal3 is horizontal, so every pin centre lies on a track (395.22 um is track 941). Both documents now say so.
+     - ``flow/izola_rms/floorplan.tcl``; sign-off checks ``routing`` and ``lvs`` on the ECO revision (not yet run)
+   * - E11
+     - The plan gave neither the channel's extent nor the bank halo, nor the routing demand at a cut east of slot 2, where the capture wires of slots 3 and 4 share the tracks.
+     - note
+     - Measured on the routed base: the channel spans y 214.02 to 696.96 um, the capture bands (2 um halo, 40 um band) reach 256.02 and 654.96 um, and the output region (389.34 to 521.64 um) clears both by 133 um. A line 6 um east of slot 2 is crossed by 196 nets, five of them clock nets, against 1,149 Metal3 tracks.
+     - the ECO revision on the routed base: no router violation, five nets taken up beside the 231 rerouted ones
+   * - E12
+     - The port buffers' target x was not given, x 1,896.96 um could be the register column or the bank edge, and 0.65% implies about 30,500 placed cells without saying whether fillers and diodes count.
+     - note
+     - The specification now gives the port buffers' east side at x 4,516.80 um and x 1,896.96 um as the registers' west edge. The routed base has 31,694 standard cells, 309 of them antenna diodes, besides 132,344 fillers and 12 macros.
+     - ``flow/stages/eco.tcl`` on the routed base
+   * - E13
+     - Nothing limited how far the legalizer could move a repeater or port buffer from its target with every other cell locked.
+     - minor
+     - The script stops when a new or moved cell lands more than 20 um from its place. On the routed base the largest move was 0.16 um. A trial with a placement blockage over the east end of the output rows stopped at 83.16 um.
+     - ``flow/stages/eco.tcl`` line ``eco: legalization moved ...``

@@ -28,7 +28,9 @@ port                   dir    meaning
 ``pix_out_data[29:0]`` out    three pixels, leftmost in bits 9:0
 ====================== ====== =========================================
 
-In the ECO revision the output pins are Metal3 pins of 0.72 x 0.2 um on the east edge of the die (x = 4,536.96 um), one every 3.78 um (nine Metal3 tracks). They lie in the middle of the channel between the bank rows, which is the only part of the east edge that the banks leave open on Metal1 to Metal4, and each one is on the row of its own output register, so every output wire runs straight east. They run from south to north in the order in which the base revision's pins run from west to east along the south edge, so the packer keeps its bit order when it moves east.
+In the ECO revision the output pins are Metal3 pins of 0.72 x 0.2 um on the east edge of the die (x = 4,536.96 um), one every 3.78 um (nine Metal3 tracks). They lie in the middle of the channel between the bank rows, which is the only part of the east edge that the banks leave open on Metal1 to Metal4, and each one is on the row planned for its own output register, so every output wire runs east along one row. They run from south to north in the order in which the base revision's pins run from west to east along the south edge, so the packer keeps its bit order when it moves east. Each pin centre lies on a Metal3 track of the block (pitch 0.42 um from the die origin, so 395.22 um is track 941).
+
+The order follows the packer's current pins. The floorplan of the next stepping is not yet approved by the top-level owner, so the order must be confirmed then. A different order changes only the pin list of the ECO script. The port buffer and the repeaters of each output then stand on its pin's row, and the register's net turns to that row at the register end (at most 33 rows, 125 um), with the same cell counts.
 
 ======================= ==============================================
 pin                     centre, y (um)

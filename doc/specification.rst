@@ -241,9 +241,9 @@ The power grid uses Metal1 rails, Metal5 straps and TopMetal1 stripes, which are
 Output registers
 ~~~~~~~~~~~~~~~~
 
-The 33 output registers drive the ``pix_out_*`` pins with nothing behind them but their port buffers. They stand in one column, one register to a row in the packer's pin order, from ``pix_out_valid`` in the lowest row to ``pix_out_data[29]`` in the highest. The column is 12 um west of slot 2's banks (x 1,896.96 um) and its 33 rows are centred on the channel (y 393.12 to 517.86 um), so each register sits on the row of its own east-edge pin in the ECO revision. Each port buffer stands in the row next to its own pin. Both are found by their connection to the ports and placed after global placement, and regions keep them there through legalization.
+The 33 output registers drive the ``pix_out_*`` pins with nothing behind them but their port buffers. They stand in one column, one register to a row in the packer's pin order, from ``pix_out_valid`` in the lowest row to ``pix_out_data[29]`` in the highest. The registers' west edge is at x 1,896.96 um and their outputs at about x 1,913.8 um, 12 um west of slot 2's banks (x 1,925.76 um). The 33 rows are centred on the channel (y 393.12 to 517.86 um), so that each register stands on the row of its own east-edge pin in the ECO revision. Each port buffer stands in the row next to its own pin. Both are found by their connection to the ports and placed after global placement, and regions keep them there through legalization. The registers' region is 40 um wide and reaches one row beyond the column at each end, so the legalizer can still move a register inside it. In the routed base revision 16 registers stand one to three rows below their own row and one stands 17.28 um further west, so the first wire of those outputs turns to its pin's row.
 
-The column must lie where both the base pins and the east edge are inside their budgets. From the mean clock arrival, a path to an output pin has the period less the setup uncertainty and the output delay: 8.47 - 0.25 - 3.8 = 4.42 ns to the south-edge pins and 8.47 - 0.25 - 4.6 = 3.62 ns to the east edge. The delay of a repeated wire was measured on the floorplanned database with chains of buffers at fixed spacing, timed in OpenSTA at the slow corner with the 5% late derate and the platform's wire RC for placement:
+The column must lie where both the base pins and the east edge are inside their budgets. The constraints count every port budget from the clock arrival at one reference register of the port's clock, the one nearest the mean arrival of that clock's registers at every corner (``-reference_pin``). Setup at the slow corner therefore counts from that register's slow arrival and hold at the fast corner from its fast arrival. From that reference, a path to an output pin has the period less the setup uncertainty and the output delay: 8.47 - 0.25 - 3.8 = 4.42 ns to the south-edge pins and 8.47 - 0.25 - 4.6 = 3.62 ns to the east edge. The delay of a repeated wire was measured on the floorplanned database with chains of buffers at fixed spacing, timed in OpenSTA at the slow corner with the 5% late derate and the platform's wire RC for placement:
 
 =================== ======== ======== ======== ========
 ns per mm           250 um   500 um   700 um   1000 um
@@ -267,7 +267,9 @@ margin                      2.79 ns                   1.44 ns
 reach at 0.49 ns/mm         7.2 mm                    5.5 mm
 =========================== ========================= =========================
 
-Both reaches exceed the length of the block, so the budgets alone allow any place, and the column is set by the data flow. It stands at the east end of the span between the output channel and the window, because its inputs come from the remosaic and binning units west of the window, the ECO's paths have 0.8 ns less time and are kept to 2.6 mm, and the channel east of slot 2 stays free for their repeaters. The estimate leaves out the clock. With 5% derate, a register and the mean-arrival reference that share only the trunk can differ by up to 0.1 x 2.6 = 0.26 ns at the slow corner (estimate), which both margins cover.
+Both reaches exceed the length of the block, so the budgets alone allow any place, and the column is set by the data flow. It stands at the east end of the span between the output channel and the window, because its inputs come from the remosaic and binning units west of the window, the ECO's paths have 0.8 ns less time and are kept to 2.6 mm, and the channel east of slot 2 stays free for their repeaters.
+
+The estimate leaves out the clock term, which is the output register's clock arrival less the reference register's, both late (5% derate) at the slow corner. In the routed base revision, extracted, the reference register is ``u_line_buffer.previous_q[86]``, at 2.453 ns at the slow corner and 1.040 ns at the fast corner, against mean arrivals of 2.338 and 1.093 ns. The output registers arrive between 0.173 ns before and 0.005 ns after it at the slow corner, so the term takes at most 0.005 ns of either margin. At the fast corner they arrive up to 0.075 ns before it, which comes off the outputs' hold slack.
 
 ECO revision
 ------------
@@ -279,43 +281,59 @@ Edits
 
 The script makes these edits and no others:
 
-1. Every ``pix_out_*`` pin moves to the east edge, on Metal3, in the order and at the places given in the interface document (y 395.22 to 516.18 um), each on the row of its own output register.
-2. Each output's port buffer moves to the east core edge on its pin's row.
+1. Every ``pix_out_*`` pin moves to the east edge, on Metal3, in the order and at the places given in the interface document (y 395.22 to 516.18 um, on the block's Metal3 tracks), each on the row planned for its own output register.
+2. Each output's port buffer moves to the east core edge on its pin's row (its east side at x 4,516.80 um).
 3. Buffers that the base revision's repairs put between an output register and its port buffer are removed, and their loads are joined to their input nets. The antenna diodes on the output nets are removed too, because they stand along the old routes to the south edge.
-4. Five ``sg13g2_buf_8`` are added on every output, 500 um apart from the register's output along its row, the last one about 110 um from the port buffer.
+4. Five ``sg13g2_buf_8`` are added on every output between the register and the port buffer, 500 um apart from the register's output along the pin's row, the last one about 100 um from the port buffer. Every other load of the register's net stays on it, such as the scan input of the next flop in its chain.
 
-No flop is added, and no clock cell is added, resized or moved. The new cells are legalized with every other cell locked. The pixel inputs keep their places on the north edge and their paths are not changed. Nets whose pins changed or moved lose their wires and are routed again, and the fill is removed before the edits and placed again after routing.
+No flop is added, and no clock cell is added, resized or moved. The new and moved cells are legalized with every other cell locked. The script stops when one of them lands more than 20 um from its place, because its wire would then no longer run straight along its row. The pixel inputs keep their places on the north edge and their paths are not changed. Nets whose pins changed or moved lose their wires and are routed again. Up to three rounds of antenna repair follow, as in the base revision, and their diodes count as added cells. Filler cells are removed before the edits and placed again after routing.
+
+Clock tree
+~~~~~~~~~~
+
+The clock cells, their places and the sinks of the tree are kept, and sign-off compares them with the base revision. The router also writes the clock wires. With their non-default rule in force it takes up the trunk and balance nets and moves some of them, and without the rule it writes their wider Metal4 and Metal5 segments back at the default width. The script therefore takes the rule off these nets while the router runs, and then puts back each net's own wire and rule, after checking that its shapes are unchanged. It stops if the router moved one of them.
+
+Every clock net's wire is then compared with the base revision's, and any difference stops the script. After extraction, the latest arrival and the skew over the sinks of both clocks must stay within 10 ps of the base revision's extraction at each corner. Single sinks can move further, because leaf nets that ran beside the old output wires lose their coupling, and their paths are timed with the rest.
 
 Budgets
 ~~~~~~~
 
-Each output path runs straight east from its register (x 1,913.8 um at the register's output) to its pin (x 4,536.96 um), 2.62 mm. The inputs keep the base revision's paths.
+Each output path runs east from its register (x 1,913.8 um at the register's output) to its pin (x 4,536.96 um), 2.62 mm. The inputs keep the base revision's paths, so their slack falls by exactly the 0.6 ns by which the input delay rises. The figures of the base revision are from its routed, extracted database.
 
-=============================== ===================== =====================
-figure                          output                input
-=============================== ===================== =====================
-port delay                      4.6 ns                4.4 ns
-time inside the block           3.62 ns               3.82 ns, less setup
-path                            register, 5 repeaters port buffer, input
-                                and the port buffer   register
+=============================== ========================= =========================
+figure                          output                    input
+=============================== ========================= =========================
+port delay, maximum             4.6 ns                    4.4 ns
+port delay, minimum (hold)      0 ns                      0 ns
+time inside the block           3.62 ns                   3.82 ns, less setup
+path                            register, 5 repeaters     port buffer, input
+                                and the port buffer       register
 estimate at 0.9 + 0.49 ns/mm    2.18 ns
-clock variation (estimate)      up to 0.26 ns
-margin                          1.18 ns
-=============================== ===================== =====================
+clock term (base, measured)     -0.173 to +0.005 ns       in the slack below
+base slack at 3.8 ns            3.071 ns (south pins)     2.811 ns
+expected margin                 1.43 ns                   2.211 ns
+=============================== ========================= =========================
 
-The time inside the block counts from the mean clock arrival at the slow corner, with 0.25 ns setup uncertainty and 5% derate on cells and wires. Hold is checked at the fast corner against an output delay of 0 ns and 0.05 ns uncertainty, and every output path has at least five repeaters and the port buffer behind its register.
+The register drives the first 500 um itself. After the base revision's repair every output register is an ``sg13g2_sdfrbpq_2``, and in the routed ECO revision its output reaches the first repeater with a slew of at most 0.35 ns, against the kit's limit of 2.5 ns.
+
+Hold is checked at the fast corner against the minimum delays of 0 ns with 0.05 ns uncertainty. In the base revision the outputs have 0.352 ns of hold slack and the inputs 0.209 ns, and every output path has at least five repeaters and the port buffer behind its register in the ECO revision. An input that missed its budget could take a larger port buffer, counted as resized, but none needs one.
 
 Counts
 ~~~~~~
 
+A disturbed cell is one that is added, resized, moved or removed, antenna diodes included. The script counts them against the base revision's standard cells, fillers aside, and stops when they exceed 3%. Sign-off's counts leave out fillers and removed antenna diodes, and its goal holds the sum of the four kinds to the same 3%.
+
 ==================== ============================================================
 count                expected
 ==================== ============================================================
-cells added          165, five on each of the 33 outputs
+cells added          165, five on each of the 33 outputs, and the diodes of any antenna repair
 cells moved          33, the port buffers
 cells resized        none
 cells removed        the base revision's buffers and antenna diodes on the output nets, as found
 nets rerouted        231: the 33 register nets, the 33 port nets and the 165 new nets
+filler cells         all removed and placed again, reported apart
 ==================== ============================================================
 
-The 198 cells added or moved are about 0.65% of the base revision's placed cells, against the limit of 3%. The repeaters stand in 33 rows of the channel, which east of slot 2 carries only the bank capture paths, and every output wire has its own row of nine Metal3 tracks.
+The routed base revision has 31,694 standard cells, of which 309 are antenna diodes, besides 132,344 fillers and the 12 macros. Its output nets carry 33 buffers and 32 diodes, so 263 cells are disturbed, 0.83% against the limit of 3%.
+
+The repeaters stand in 33 rows of the channel, which east of slot 2 carries only the bank capture paths, and every output wire has its own row of nine Metal3 tracks. The channel between the bank rows spans y 214.02 to 696.96 um, and the capture bands along the bank pins reach y 256.02 um from the south row and y 654.96 um from the north row (a 2 um halo and a 40 um band). The output rows, with the spare row at each end (y 389.34 to 521.64 um), leave 133 um to either band. A line 6 um east of slot 2 is crossed by 196 nets of the routed base revision, five of them clock nets, against 1,149 Metal3 tracks across the channel.

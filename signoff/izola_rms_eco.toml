@@ -31,10 +31,13 @@ keep = [
 ]
 reason = "the ECO moves the output pins and buffers their wires on the routed base revision: the clock tree stays as signed off so that the top's balance holds, the logic and ports stay so that the base revision's verification and the top's netlist still apply, and the outline stays because the top has placed the block"
 
-# at most 3% of the base revision's placed cells added or moved
+# Disturbed cells are those added, resized, moved or removed, at most 3% of
+# the base revision's standard cells. These counts leave out fillers and
+# removed antenna diodes, so the ECO script's own count, which takes in the
+# diodes, is the larger one.
 [[goal]]
 figure = "eco_disturbed_pct"
-value = "100.0 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+value = "100.0 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
 max = 3.0
 
 # pixel stream, ECO revision

@@ -2,15 +2,46 @@ source $::env(FLOW_DIR)/lib/flow.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
 
 read_db $build_dir/base.odb
+set block [ord::get_db_block]
 read_libraries {slow fast}
 source $platform_dir/setRC.tcl
+source $::env(BLOCK_DIR)/route.tcl
+
+# base clock
+# The base's own extraction is read, so that the ECO's clock arrivals can be
+# set beside figures of the same kind. Extracting here would rewrite the
+# routed wires, which the detailed router then rejects (DRT-1010).
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/base.spef }
+
 # The ECO repairs nothing, so scan is held as sign-off holds it.
 set ::clock_tree_built 1
 read_constraints constraints/$design.func_eco.sdc 0
-source $::env(BLOCK_DIR)/route.tcl
-estimate_parasitics -placement
 report_stage eco.base
+report_stage eco.base.fast fast
+report_clock_sinks eco.base
 
+# Every clock net's wire is recorded entry by entry, to show afterwards
+# which of them the router took up.
+proc clock_wires {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    set entries {}
+    if {$wire ne "NULL"} {
+      for {set i 0} {$i < [$wire length]} {incr i} { lappend entries [$wire getOpcode $i] [$wire getData $i] }
+    }
+    dict set wires [$net getName] $entries
+  }
+  return $wires
+}
+set base_wires [clock_wires]
+
+# edits
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr fillers_removed }
+}
 remove_fillers
 global_route -start_incremental -allow_congestion
 source $::env(FLOW_DIR)/stages/eco_edit.tcl
@@ -40,10 +71,69 @@ report_checks -to [get_ports pix_out*] -path_delay max -format end -group_path_c
 report_checks -from [get_ports pix_in*] -path_delay max -format end -group_path_count 40 -endpoint_path_count 1 -digits 3 \
   > $report_dir/eco.inputs.rpt
 
-detailed_route -droute_end_iter 12 \
+# held clock nets
+# The detailed router takes up every net that has a non-default rule, here
+# the clock trunk and its balance nets: with their rule on, it moved 17 of
+# them and sinks by up to 0.16 ns. With the rule off it keeps their shapes
+# but writes the wider Metal4 and Metal5 segments back at the default
+# width. So the rule is taken off while it runs, and afterwards each net
+# gets its own wire and rule back, once its shapes are found unchanged.
+proc wire_shapes {wire} {
+  set entries {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set opcode [expr {[$wire getOpcode $i] & 0x1f}]
+    if {$opcode == 3} continue
+    lappend entries $opcode [$wire getData $i]
+  }
+  return $entries
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+  set saved [odb::dbWire_create $block]
+  $saved append [$net getWire]
+  dict set held_nets $net [list $rule $saved]
+  $net setNonDefaultRule NULL
+}
+puts "eco: [dict size $held_nets] nets with a non-default rule held"
+
+detailed_route -droute_end_iter 20 \
   -output_drc $report_dir/eco.drc.rpt -save_guide_updates -verbose 1
+
+# antennas
+# The new routes can break the ratio where the old ones did not, so they
+# get the base revision's rounds of repair. The diodes count as added.
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas]
+  puts "eco: antenna round $round, $violations nets over the ratio"
+  if {!$violations} break
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+  detailed_route -droute_end_iter 20 \
+    -output_drc $report_dir/eco.drc.rpt -save_guide_updates -verbose 1
+}
 check_antennas -report_file $report_dir/eco.antenna.rpt
+
+dict for {net entry} $held_nets {
+  lassign $entry rule saved
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [wire_shapes $wire] ne [wire_shapes $saved]} {
+    error "eco: the router moved held net [$net getName]"
+  }
+  odb::dbWire_destroy $wire
+  $saved attach $net
+  $net setNonDefaultRule $rule
+}
+count_disturbed routed
+
+# Fillers are counted apart from the disturbed cells, because every one of
+# them is taken out and placed again around the new cells.
 filler_placement $fill_cells
+set fillers_placed 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr fillers_placed }
+}
+puts "eco: fillers removed $fillers_removed, placed $fillers_placed"
 check_placement -verbose
 global_connect
 
@@ -52,6 +142,7 @@ global_connect
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8] $build_dir/final.v
+set final_wires [clock_wires]
 
 # extracted timing
 define_process_corner -ext_model_index 0 X
@@ -60,4 +151,61 @@ write_spef $build_dir/final.spef
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
 report_stage eco.final slow
 report_stage eco.final.fast fast
+report_checks -to [get_ports pix_out*] -path_delay max -format end -group_path_count 40 -endpoint_path_count 1 -digits 3 \
+  > $report_dir/eco.final.outputs.rpt
+report_checks -from [get_ports pix_in*] -path_delay max -format end -group_path_count 40 -endpoint_path_count 1 -digits 3 \
+  > $report_dir/eco.final.inputs.rpt
 report_clock_sinks eco.final
+
+# clock against the base
+# The tree is frozen, so every clock net keeps its wire, and the latest
+# arrival and the skew over both clocks stay within 10 ps of the base's at
+# each corner. Single sinks can move more, because leaf nets lose the
+# coupling of the old output wires, and their paths are timed with the rest.
+set changed {}
+dict for {name entries} $final_wires {
+  if {![dict exists $base_wires $name] || [dict get $base_wires $name] ne $entries} { lappend changed $name }
+}
+puts "eco: clock nets [dict size $base_wires], wires changed [llength $changed]"
+if {[llength $changed]} { error "eco: clock wires changed: [join [lrange $changed 0 4] {, }]" }
+
+set arrivals {}
+foreach stage {eco.base eco.final} {
+  set file [open $report_dir/$stage.arrivals.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line pin clock corner time
+    dict set arrivals $stage "$pin $clock $corner" $time
+  }
+  close $file
+}
+set faults {}
+foreach corner {slow fast} {
+  set figures {}
+  foreach stage {eco.base eco.final} {
+    set times {}
+    dict for {key time} [dict get $arrivals $stage] {
+      if {[lindex $key 2] eq $corner} { lappend times $time }
+    }
+    if {![llength $times]} { error "eco: no $corner clock arrivals in $stage" }
+    set latest [tcl::mathfunc::max {*}$times]
+    lappend figures $latest [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+  }
+  lassign $figures base_insertion base_skew insertion skew
+  set shift 0.0
+  set sink none
+  dict for {key time} [dict get $arrivals eco.base] {
+    if {[lindex $key 2] ne $corner} continue
+    if {![dict exists $arrivals eco.final $key]} { error "eco: sink $key has no arrival after the ECO" }
+    set change [expr {[dict get $arrivals eco.final $key] - $time}]
+    if {abs($change) > abs($shift)} {
+      set shift $change
+      set sink [lindex $key 0]
+    }
+  }
+  puts [format "eco: clock %s, insertion %.3f ns (base %.3f), skew %.3f ns (base %.3f), largest sink shift %+.4f ns (%s)" \
+    $corner $insertion $base_insertion $skew $base_skew $shift $sink]
+  if {abs($insertion - $base_insertion) > 0.010 || abs($skew - $base_skew) > 0.010} {
+    lappend faults $corner
+  }
+}
+if {[llength $faults]} { error "eco: clock insertion or skew moved more than 10 ps at the [join $faults { and }] corner" }

@@ -22,6 +22,61 @@ proc is_buffer {inst} {
   return [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]
 }
 
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+# Counts every cell against the base as recorded below, fillers aside. An
+# added, moved or resized cell on a clock net, or an added flop, stops the
+# run, and so does a sum over 3% of the base's standard cells.
+proc count_disturbed {stage} {
+  global block before base_cells
+  set added 0
+  set added_diodes 0
+  set moved 0
+  set resized 0
+  set removed 0
+  set removed_diodes 0
+  set faults {}
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill_* [$master getName]]} continue
+    dict set present $name 1
+    if {![dict exists $before $name]} {
+      incr added
+      if {[$master getName] eq $::diode_cell} { incr added_diodes }
+      if {[$master isSequential]} { lappend faults "flop $name added" }
+      if {[is_clock_cell $inst]} { lappend faults "clock cell $name added" }
+      continue
+    }
+    lassign [dict get $before $name] location master_name
+    if {$location ne [$inst getLocation]} {
+      incr moved
+      if {[is_clock_cell $inst]} { lappend faults "clock cell $name moved" }
+    }
+    if {$master_name ne [$master getName]} {
+      incr resized
+      if {[is_clock_cell $inst]} { lappend faults "clock cell $name resized" }
+    }
+  }
+  dict for {name entry} $before {
+    if {[dict exists $present $name]} continue
+    incr removed
+    if {[lindex $entry 1] eq $::diode_cell} { incr removed_diodes }
+  }
+  set disturbed [expr {$added + $resized + $moved + $removed}]
+  set share [expr {100.0 * $disturbed / $base_cells}]
+  puts [format "eco: %s: cells added %d (%d antenna diodes), resized %d, moved %d, removed %d (%d antenna diodes); %d disturbed, %.2f%% of the base's %d standard cells" \
+    $stage $added $added_diodes $resized $moved $removed $removed_diodes $disturbed $share $base_cells]
+  if {[llength $faults]} { error "eco: [join [lrange $faults 0 9] {, }]" }
+  if {$share > 3.0} { error "eco: more than 3% of the base's cells disturbed" }
+}
+
 # output paths
 # Each output is walked back from its pin: the port buffer, any repeaters
 # of the base revision, then the register.
@@ -48,10 +103,14 @@ foreach name $order {
 }
 
 # base state, for the counts
+# Fillers are out of the database by now. Macros are recorded but not
+# counted, as sign-off counts standard cells only.
 set before {}
+set base_cells 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {![[$inst getMaster] isBlock]} { incr base_cells }
 }
 set touched {}
 
@@ -59,8 +118,6 @@ set touched {}
 # The base revision's diodes on the output nets stand along the old routes
 # to the south edge, where a diode left on a register's net would hold its
 # wire. They are taken out with the routes.
-set removed 0
-set diodes 0
 foreach path $paths {
   lassign $path name register port_buffer repeaters
   set nets [list [[$register findITerm Q] getNet] [[$block findBTerm $name] getNet]]
@@ -68,11 +125,7 @@ foreach path $paths {
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $diode_cell} {
-        odb::dbInst_destroy $inst
-        incr removed
-        incr diodes
-      }
+      if {[[$inst getMaster] getName] eq $diode_cell} { odb::dbInst_destroy $inst }
     }
   }
 }
@@ -94,14 +147,14 @@ foreach path $paths {
     dict unset touched [$out_net getName]
     odb::dbNet_destroy $out_net
     dict set touched [$in_net getName] 1
-    incr removed
   }
 }
 
 # east-edge pins
 # The pins take the rows of the output register column, in the order of
-# the packer, on Metal3 tracks at the die edge. The rows are found from the
-# channel as the register column was.
+# the packer, on the flow's Metal3 tracks (0.42 um from the die origin) at
+# the die edge. The rows are found from the channel as the register column
+# was.
 set north [[$block findInst u_line_buffer.u_bank_a2.u_macro] getBBox]
 set south [[$block findInst u_line_buffer.u_bank_b2.u_macro] getBBox]
 set middle [expr {([$south yMax] + [$north yMin]) / 2}]
@@ -122,10 +175,9 @@ foreach path $paths {
 }
 
 # port buffers
-# Each one moves to the core edge on its pin's row, out of the group that
-# held it at the south edge.
-set moved_cells {}
-set free_cells {}
+# Each one moves to the east core edge on its pin's row, out of the group
+# that held it at the south edge.
+set targets {}
 foreach path $paths {
   lassign $path name register port_buffer repeaters
   set pin [[$block findBTerm $name] getBBox]
@@ -134,39 +186,39 @@ foreach path $paths {
   set y [expr {[$core yMin] + round(($y - [$core yMin]) / double($row_height)) * $row_height}]
   set group [$port_buffer getGroup]
   if {$group ne "NULL"} { $group removeInst $port_buffer }
-  $port_buffer setLocation [expr {[$core xMax] - [$master getWidth]}] $y
+  set x [expr {[$core xMax] - [$master getWidth]}]
+  $port_buffer setLocation $x $y
   $port_buffer setPlacementStatus PLACED
-  lappend moved_cells $port_buffer
-  dict set free_cells $port_buffer 1
+  dict set targets $port_buffer [list $x $y]
   dict set touched [[pin_net $port_buffer 0] getName] 1
 }
 
 # repeaters
-# A chain of buffers runs from each register along its row to the port
-# buffer, one every 500 um from the register's output.
+# A chain of buffers runs from each register along its pin's row to the
+# port buffer, one every 500 um from the register's output. Only the port
+# buffer moves behind the chain, so the register's net keeps its other
+# loads, such as the next flop of its scan chain.
 set spacing [um 500.0]
 set repeater_master [$db findMaster sg13g2_buf_8]
-set added_cells {}
 set index 0
 foreach path $paths {
   lassign $path name register port_buffer repeaters
   set net [pin_net $port_buffer 0]
-  set target [lindex [[$port_buffer findITerm A] getAvgXY] 1]
+  set end [lindex [[$port_buffer findITerm A] getAvgXY] 1]
   set y [lindex [$port_buffer getLocation] 1]
-  set source [$register getBBox]
-  set x [expr {[$source xMax] + $spacing}]
+  set x [expr {[[$register getBBox] xMax] + $spacing}]
   set step 0
   set previous $net
   set chain {}
-  while {$x < $target - $spacing / 5} {
+  while {$x < $end - $spacing / 5} {
     set repeater [odb::dbInst_create $block $repeater_master eco_repeater_${index}_$step]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
+    dict set targets $repeater [list $x $y]
     lappend chain $repeater
     set x [expr {$x + $spacing}]
     incr step
   }
-  # the register's net keeps its other loads, such as the scan chain
   [$port_buffer findITerm A] disconnect
   set step 0
   foreach repeater $chain {
@@ -175,8 +227,6 @@ foreach path $paths {
     [$repeater findITerm X] connect $previous
     incr step
     dict set touched [$previous getName] 1
-    lappend added_cells $repeater
-    dict set free_cells $repeater 1
   }
   [$port_buffer findITerm A] connect $previous
   incr index
@@ -187,7 +237,7 @@ foreach path $paths {
 # around the legalizer and set back to placed after it.
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free_cells $inst]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $targets $inst]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -195,29 +245,20 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 
-# counts
-set moved 0
-set resized 0
-set clock_moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] location master
-  if {$location ne [$inst getLocation]} {
-    incr moved
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { lappend clock_moved $name }
-    }
+# A cell legalized more than 20 um from its place stops the run, because
+# its wire would then no longer be the straight row that the budget assumes.
+set worst 0
+set worst_name none
+dict for {inst target} $targets {
+  lassign $target x y
+  lassign [$inst getLocation] placed_x placed_y
+  set distance [expr {abs($placed_x - $x) + abs($placed_y - $y)}]
+  if {$distance > $worst} {
+    set worst $distance
+    set worst_name [$inst getName]
   }
-  if {$master ne [[$inst getMaster] getName]} { incr resized }
 }
-set base_cells 0
-dict for {name entry} $before {
-  if {![string match sg13g2_fill_* [lindex $entry 1]]} { incr base_cells }
-}
-set added [llength $added_cells]
-set disturbed [expr {100.0 * ($added + $moved) / $base_cells}]
-puts [format "eco: cells added %d, resized %d, moved %d, removed %d (%d antenna diodes); %.2f%% of the base's %d placed cells added or moved" \
-  $added $resized $moved $removed $diodes $disturbed $base_cells]
-if {[llength $clock_moved]} { error "eco: clock cells moved: [join [lsort -unique $clock_moved] { }]" }
-if {$disturbed > 3.0} { error "eco: more than 3% of the base's cells added or moved" }
+puts [format "eco: legalization moved the new and moved cells by at most %.2f um (%s)" [microns $worst] $worst_name]
+if {$worst > [um 20.0]} { error "eco: $worst_name legalized more than 20 um from its place" }
+
+count_disturbed placed
