@@ -144,27 +144,3 @@ proc keep_with_loads {} {
   }
   puts "keep_with_loads: [llength $moves] cells joined a capture band"
 }
-
-# detailed routing on a routed database
-# The router cannot read some of its own wires back at macro and port pins
-# (DRT-1010, a non-orthogonal wire). Each such net loses its wires and gets
-# new guides, and the router runs again.
-proc route_again {args} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 6} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set names [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {set name}]]
-    if {![llength $names]} { error $message }
-    puts "route_again: [llength $names] nets with unreadable wires routed again"
-    global_route -start_incremental
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-  }
-  error "route_again: the router still stops after $attempt attempts"
-}

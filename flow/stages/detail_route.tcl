@@ -28,9 +28,3 @@ check_placement -verbose
 global_connect
 
 save_stage 11_route
-
-# Extraction changes the routes in the database, so it runs after the save,
-# and the repair stage reads its SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/11_route.spef

@@ -67,6 +67,33 @@ report_stage 10_global_route.first
 # every net to a tighter limit of its own.
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+
+# macro input pins
+# The macros' inputs allow 0.595 ns of slew at the slow corner. Global
+# routing put four of them at 0.49 to 0.59 ns where sign-off's extraction
+# gave 0.68 to 0.76 ns, so every input whose slew here is over 0.3 ns gets
+# a sg13g2_buf_4 beside its pin. This follows repair_design, since
+# insert_buffer crashed in the legalizer (SIGFPE) ahead of it.
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if {![string is double -strict $slew]} { error "route: no slew at $name" }
+    if {$slew <= 0.3} continue
+    set pin [$iterm getBBox]
+    set y [expr {[$pin yMin] < $middle ? [$pin yMin] - [um 6.0] : [$pin yMax] + [um 6.0]}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $name -location [list [microns [$pin xMin]] [microns $y]] \
+      -buffer_name macro_pin_buffer_$pin_buffers -net_name macro_pin_net_$pin_buffers
+    incr pin_buffers
+  }
+}
+puts "route: $pin_buffers macro inputs get a buffer beside the pin"
+
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 keep_with_loads
