@@ -14,3 +14,5 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 11_output_registers.rst,output registers in a column west of slot 2 and port buffers at their pins,detailed place,22792,29328,0.261,0.114,0.000,-0.516,,,4536.96 x 910.98,54
 11_output_registers.rst,ECO edits on the trial's global route (no detailed route),global route,22792,31656,0.188,,0.000,-0.004,,,4536.96 x 910.98,55.7
 11_output_registers.rst,ECO on the routed base of 22c7d96 (pins east; 165 repeaters; trunk nets held),routed and extracted (no GDS),22792,31794,0.762 (func_eco),,0.000,0.015,,0,4536.96 x 910.98,55.7
+12_closure_trials.rst,macro obstructions; band cells; Metal4 clock RC; antenna repair (pass2),GDS-less final,22792,31600,,0.401,0.000,0.013,0,0,4536.96 x 910.98,56
+13_clean_run.rst,clean make final of 22c7d96 and a whole sign-off run,sign-off,22792,31694,0.529,0.597,0.000,0.010,0,0,4536.96 x 910.98,56
