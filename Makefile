@@ -85,6 +85,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
 doc/layout.png: $(BUILD_DIR)/final.gds $(FLOW_DIR)/stages/picture.py
 	klayout -zz -r $(FLOW_DIR)/stages/picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200
 
+doc/layout_eco.png: $(ECO_DIR)/final.gds $(FLOW_DIR)/stages/picture.py
+	klayout -zz -r $(FLOW_DIR)/stages/picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200
+
 # congestion map of the global routes
 doc/congestion.png: $(BUILD_DIR)/10_global_route.odb $(FLOW_DIR)/stages/congestion.tcl $(FLOW_DIR)/stages/congestion.py
 	CONGESTION_DATA=$(BUILD_DIR)/congestion.txt $(OPENROAD) $(FLOW_DIR)/stages/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1
@@ -100,7 +103,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 PROJECT_CHECKS ?= check-floorplan-final check-clock-final check-scan-final check-reset-final
 
-signoff: final eco views
+signoff: final eco views doc/layout_eco.png
 	status=0; \
 	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOG_DIR)/signoff.log 2>&1 & base=$$!; \
 	signoff run signoff/$(BLOCK)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_DIR)/logs/signoff.log 2>&1 & eco=$$!; \
