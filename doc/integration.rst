@@ -32,26 +32,26 @@ Power
 
 The supplies ``VDD`` and ``VSS`` are TopMetal1 stripes of the block, which run north to south over the core from y 22.46 to 888.52 um and are its supply pins. Each stripe is 4.0 um wide. The first ``VSS`` stripe lies at x 31.76 to 35.76 um and the first ``VDD`` stripe 10 um east of it. Each net repeats every 75.6 um, with 60 stripes per net (the last ``VDD`` stripe at x 4,502.16 to 4,506.16 um). The block uses no TopMetal2, which is left to the top. The top joins the stripes from its TopMetal2 grid with vias only, for example by a macro grid in OpenROAD with ``add_pdn_connect`` between TopMetal2 and TopMetal1.
 
-The specification allows 3% static drop per rail from the supply of the die to any cell, and the drops of the top grid and of the block grid add. The share of the block is its own drop with the supply held at its TopMetal1 pins, at the power of the workload run, as the sign-off check ``ir`` measures it. The top grid may use the rest of the 3%.
+The specification allows 3% static drop per rail from the supply of the die to any cell, and the drops of the top grid and of the block grid add. The share of the block is its own drop with the supply held at its TopMetal1 pins, at the power of the workload run, as the sign-off check ``ir`` measures it. The top grid may use the rest of the 3%. The figures below come from the sign-off runs of ``runs/14_release_run.rst`` (worst static drop, ideal supplies at the 60 TopMetal1 pin shapes of each net).
 
 ========= ==================================== ====================================
 rail      base revision, own drop              ECO revision, own drop
 ========= ==================================== ====================================
-``VDD``   to be filled from the final run      to be filled from the final run
-``VSS``   to be filled from the final run      to be filled from the final run
+``VDD``   0.64 mV (0.05%)                      0.63 mV (0.05%)
+``VSS``   0.74 mV (0.06%)                      0.74 mV (0.06%)
 ========= ==================================== ====================================
 
 Clocks
 ------
 
-``pix_clk`` (118 MHz) and ``cfg_clk`` (``pix_clk`` divided by two) must come from one source, with ``cfg_clk`` rising with every second ``pix_clk`` edge, because the block times the paths between them as synchronous with one ``pix_clk`` period. The top balances the clock pins of the block against both neighbours from the insertion delays below. The specification bounds the insertion delay at 3.0 ns and the skew at 0.6 ns at every corner. Each figure covers every register and SRAM clock pin of both clocks, midway between early and late arrival, as the clock report of the project gives it on the final database of each revision. The ECO does not touch the clock tree, so the two revisions must agree within the extraction.
+``pix_clk`` (118 MHz) and ``cfg_clk`` (``pix_clk`` divided by two) must come from one source, with ``cfg_clk`` rising with every second ``pix_clk`` edge, because the block times the paths between them as synchronous with one ``pix_clk`` period. The top balances the clock pins of the block against both neighbours from the insertion delays below. The specification bounds the insertion delay at 3.0 ns and the skew at 0.6 ns at every corner. Each figure covers every register and SRAM clock pin of both clocks, midway between early and late arrival, as the clock report of the project gives it on the final database of each revision. The ECO does not touch the clock tree, so the two revisions must agree within the extraction. The figures come from ``scripts/clock_report.tcl`` on the final databases of ``runs/14_release_run.rst``; at the slow corner ``pix_clk`` spans 2.170 to 2.472 ns and ``cfg_clk`` 2.509 to 2.557 ns.
 
 =========== ==================================== ====================================
 corner      base revision, insertion and skew    ECO revision, insertion and skew
 =========== ==================================== ====================================
-slow        to be filled from the final run      to be filled from the final run
-typical     to be filled from the final run      to be filled from the final run
-fast        to be filled from the final run      to be filled from the final run
+slow        2.557 ns, 0.387 ns                   2.557 ns, 0.385 ns
+typical     1.630 ns, 0.192 ns                   1.627 ns, 0.188 ns
+fast        1.160 ns, 0.131 ns                   1.160 ns, 0.131 ns
 =========== ==================================== ====================================
 
 Port budgets

@@ -117,10 +117,12 @@ placement with ideal clocks, so the logic depth was never the limit::
     Endpoint: u_line_buffer.xt_data[5]$_DFF_PN0_
                                      1.981   slack (MET)
 
-The registers sit together at x 1,815 to 1,906 um. In ``pass2`` the flow's
-worst setup after extraction was +0.401 ns, with no path of that group among
-the worst, so the miss came with the first pass's detours and its reroutes
-after repair at global route. No RTL stage is needed.
+The registers sit together at x 1,815 to 1,906 um. In the sign-off run of
+``runs/14_release_run.rst`` the same endpoints have +1.379 ns at the slow
+corner (``u_line_buffer.xt_data[8]``), and the worst setup of the block is
++0.301 ns on ``u_gradient.score_q[109]``. The miss did not come back once
+the first pass's overflow was gone, and its routes in that pass were not
+traced further. No RTL stage is needed.
 
 The shift-mode hold miss on ``pix_rst_n`` comes from a path the flow does
 not see: it reads the func constraints, where the reset ports have a hold

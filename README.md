@@ -2,39 +2,46 @@
 
 Izola-RMS is the front end of the logic die of a stacked 108 MP image sensor with a 3x3 nona colour filter array. It corrects the crosstalk of every raw pixel with per-zone, per-position gains, and then either bins each 3x3 cell to one pixel or remosaics the frame to a full-resolution Bayer pattern, at three pixels per cycle. It is one flat IHP SG13G2 block, `izola_rms`, clocked at 118 MHz, with ten 512x64 line banks, two 256x32 gain macros and an AXI4-Lite configuration port. The die carries two instances, each handling one half-row of up to 6,144 pixels.
 
-![layout of izola_rms](doc/layout.png)
+The block comes in two revisions with the same ports, function, outline, clock tree and scan chains. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan, which selects it. The ECO revision, made by a script from the routed base, moves the outputs to the east edge for the next stepping and meets its tighter pixel budgets (4.4 ns input, 4.6 ns output).
 
-The picture is the GDS of the first full pass (die 4,536.96 x 910.98 um), drawn by `flow/stages/picture.py`.
+<img src="doc/layout.png" alt="layout of the base revision" width="100%">
+
+<img src="doc/layout_eco.png" alt="layout of the ECO revision" width="40%">
+
+The pictures are the GDS of both revisions from `runs/14_release_run.rst` (base above, ECO below), drawn by `flow/stages/picture.py`. The global-route congestion map of the base is `doc/congestion.png`.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `47abb80`, and the design has been taken once through scan, clock tree, routing and GDS and through a whole `signoff` run. The figures below come from commit `9459fd5` (RTL of `47abb80`) and the run record `runs/10_first_full_pass.rst`, whose sign-off run is recorded in `runs/signoff.csv` (22 checks passed; structure, routing, antenna, drc, lvs, slack and electrical failed). `signoff/pending` was empty when the run started, so its verdict is SIGNOFF FAIL. Every check that failed is now listed there, and the project's own clock check too, except structure: the unread AXI address bits 1:0 were listed under [[allow]] after the run, and `--only structure` then passed.
+The base revision is **signed off**: `SIGNOFF PASS izola_rms: 29 passed`. The ECO revision is **not signed off**: `SIGNOFF FAIL izola_rms_eco: 28 passed; failed: routing, drc`, on nine Metal5 spacing violations between the restored clock trunk and one of its new output routes (`signoff/pending`, `runs/14_release_run.rst`). Every own check passed on both. Both come from one clean build of commit `886ba26` (`make final eco views` in an empty build folder beside the locked limits, then `make signoff SIGNOFF_FLAGS=--record` at `8c8b0b8`, which changed no input of any stage). The figures below are from that run and recorded in `runs/signoff.csv`. The fix for the ECO revision is being tried; `signoff run --release` has not been run, and release 1.0 is not yet made.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| pixel throughput | 3.0 pixels a cycle | 3.0 | bench run `test=workload` |
-| latency beyond the row delay | at most 18 cycles | 13 cycles | bench run `test=workload` |
-| bench, RTL and netlists | all pass | 12 runs pass on the RTL (`bench`), and on the synthesized and final netlists (`gatesim`, 24 of 24) | `signoff run` |
-| RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | `signoff run` (`coverage`) |
-| mutants caught | 85% of 30, and 70% of 20 in control | 27 of 30, 18 of 20 | `signoff run` (`mutants`) |
-| equivalence, RTL match, crossings | pass | pass | `signoff run` (`equiv`, `rtl`, `crossings`) |
-| size | about 32,000 placed cells | 22,792 synthesized, 31,328 placed and routed (with 12 macros) | `runs/10_first_full_pass.rst` |
-| pix_clk setup at the slow corner | 8.47 ns with 5% OCV | -0.293 ns on 9 endpoints (open) | `signoff run` (`slack`) |
-| hold at every corner | met | -0.066 ns fast in func (3 endpoints), -0.034 ns in shift (1) (open) | `signoff run` (`slack`) |
-| outline | 5:1 from 53% utilization | die 4,536.96 x 910.98 um (4,133,080 um2), 53.1% at the floorplan, 55.5% routed | `doc/specification.rst`, `scripts/check_floorplan.tcl` |
-| clock insertion delay | at most 3.0 ns | 2.766 ns slow, 1.852 typical, 1.337 fast | `scripts/clock_report.tcl` on `final.odb` |
-| clock skew | at most 0.6 ns | 0.613 ns slow (open), 0.428 typical, 0.369 fast | `scripts/clock_report.tcl` on `final.odb` |
-| static IR drop | 3% per rail | passes | `signoff run` (`ir`) |
-| power | (no limit) | 64.8 mW on the workload run, activity without cell delays | `signoff run` (`power`) |
-| routing, DRC, LVS, antennas | clean | 114 router violations and 9 shorts over gain macro 0, 1 LVS short, 319 antenna nets (open); DRC: 2 M5.b on the same routes | `signoff run` |
-| slew, capacitance, fanout | within limits | 57 slew and 5 capacitance misses on nets across gain macro 0, one clock net with a fanout of 16 (open) | `signoff run` (`electrical`) |
-| scan shift, reset, floorplan rules | pass | all three pass on the final netlist and database | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
+The base revision is the one the output packer's current floorplan selects. The ECO revision replaces it when the next stepping's floorplan, with the packer east of the block, is approved (`doc/integration.rst`).
 
-Every miss stands in `signoff/pending` with its figure. Most of them have one cause: ties and a reset buffer legalized south of gain macro 0, whose nets the router took across the macro into its supply pins. Antenna repair does not run yet (the router stopped with GRT-0232 and GRT-0183), the extracted clock skew is 13 ps over its limit, and nine setup endpoints miss by up to 0.293 ns.
+Figures come from `runs/14_release_run.rst` (sign-off runs of both levels, recorded in `runs/signoff.csv`) unless another source is named.
 
-The routing stages of this pass were started by hand on the clock-tree database, and several stage scripts were fixed while it ran (the run record lists them). `make signoff` from a clean checkout rebuilds the whole pass with the committed scripts and has not been run end to end yet. A scripted route fix on the routed database, `flow/stages/route_fix.tcl`, moves the drivers of the nets across gain macro 0 beside their loads. It took the router's count from 114 to 32 and is not yet part of the make chain.
+| target | specification | base revision | ECO revision | source |
+|---|---|---|---|---|
+| pixel throughput | 3.0 pixels a cycle | 3.0 | 3.0 | bench run `test=workload` |
+| latency beyond the row delay | at most 18 cycles | 13 cycles | 13 cycles | bench run `test=workload` |
+| bench, RTL and netlists | all pass | 16 of 16 bench items, gate simulation of the synthesized and final netlists | same | `bench`, `gatesim` |
+| RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | same RTL | `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (five survivors listed below) | same RTL | `mutants` |
+| equivalence | pass | RTL to final netlist | base final netlist to ECO netlist | `equiv`, `rtl` |
+| size | about 32,000 placed cells | 22,780 synthesized, 31,941 placed (318 diodes) with 12 macros | 165 added, 33 moved, 59 removed (0.80%, at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
+| setup, slow corner | 8.47 ns with 5% OCV | +0.301 ns (func), +26.53 ns (shift) | +0.306 ns (func_eco), +26.63 ns (shift) | `slack` |
+| hold, every corner | met | +0.070 / +0.040 / +0.022 ns slow / typical / fast (func), +0.048 ns worst in shift | +0.072 / +0.042 / +0.022 ns (func_eco), +0.048 ns in shift | `slack` |
+| pixel output budget | 3.8 ns base, 4.6 ns ECO | +2.977 ns at the south pins | +1.972 ns at the east pins | `slack` |
+| pixel input budget | 3.8 ns base, 4.4 ns ECO | +2.731 ns | +2.131 ns | `slack` |
+| outline | 5:1 from 53%, at most 4,133,080 um2 | 4,536.96 x 910.98 um (4,133,079.8 um2), 55.6% routed | unchanged | `size`, `scripts/check_floorplan.tcl` |
+| clock insertion delay | at most 3.0 ns | 2.557 / 1.630 / 1.160 ns slow / typical / fast | 2.557 / 1.627 / 1.160 ns | `scripts/clock_report.tcl` |
+| clock skew | at most 0.6 ns | 0.387 / 0.192 / 0.131 ns | 0.385 / 0.188 / 0.131 ns | `scripts/clock_report.tcl` |
+| static drop per rail | 3% | VDD 0.05%, VSS 0.06% (block's own grid) | same | `ir` |
+| power | (no limit) | 64.87 mW on the workload, activity without cell delays | 65.01 mW | `power` |
+| routing, DRC, LVS, antennas | clean | 0 router violations, DRC, LVS and antenna pass | 9 Metal5 spacing violations (routing) and 8 M5.b, 8 M5.e (DRC), open; LVS and antenna pass | `routing`, `drc`, `lvs`, `antenna` |
+| slew, capacitance, fanout | within limits | pass | pass | `electrical` |
+| scan shift, reset, floorplan rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
-Not started: the ECO that moves the output bus to the east edge, and the hand-off views (LEF, Liberty at each corner) for the top level.
+Weaknesses that stand: five mutants survive the bench (two registers that are never reset, `u_gradient.masked_q` and `u_interpolator.rm_sol`, one inverted bit of `u_frame_ctrl.blank_count_q`, one stuck bit of `u_frame_ctrl.origin_offset` and one clock-gate enable stuck at 1 for `u_capture_gate_b4`), and each still needs a bench check that catches it. The decks did not check density, which the top must do with its fill. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
+
 
 ## Tools
 
@@ -45,12 +52,30 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the model check, the flow through detailed placement with its checks, the floorplan check on good and bad inputs, and `signoff run --early` on the placed database |
-| `make signoff` | everything that is out of date from synthesis to GDS and the layout picture, then `signoff run signoff/izola_rms.toml` and the project's own checks on the final database (floorplan and scan rules, clock insertion and skew, scan shift, four-state reset); every part runs even after a failure |
+| `make signoff` | everything that is out of date for both revisions: the base from synthesis to GDS, the ECO revision from the base's routed database (`make eco`), the views of both (`make views`) and the layout pictures, then `signoff run` on `signoff/izola_rms.toml` and `signoff/izola_rms_eco.toml` side by side and the project's own checks on both final databases (floorplan and scan rules, clock insertion and skew, scan shift, four-state reset); every part runs even after a failure, and `SIGNOFF_FLAGS="--record --release"` passes the command's flags through |
+| `make signoff-base` | the base revision alone, the command and its own checks |
+| `make eco` | the ECO revision in `build/izola_rms_eco/`, from a copy of the base's `final.odb` |
+| `make views` | the hand-off views of both revisions (`views-base`, `views-eco`), listed below |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to one stage, a database per stage under `build/izola_rms/` |
 | `make check-floorplan` | the floorplan and scan rules on the placed database |
 | `python3 model/check_model.py` | the reference model's own checks and the regeneration of `tests/cases/` |
 
 Stages rerun only when the content of their inputs changes. `build/` may be a link to a folder outside the checkout. The own checks are described in `doc/checks.rst`.
+
+## Views
+
+`make views` writes the hand-off views of each revision beside its routed database. None is committed. `doc/integration.rst` describes them and what the top level must still do.
+
+| view | base revision | ECO revision | target |
+|---|---|---|---|
+| layout | `build/izola_rms/views/izola_rms.gds` | `build/izola_rms_eco/views/izola_rms.gds` | `views-base`, `views-eco` |
+| LEF abstract | `build/izola_rms/views/izola_rms.lef` | `build/izola_rms_eco/views/izola_rms.lef` | same |
+| gate netlist | `build/izola_rms/views/izola_rms.v` | `build/izola_rms_eco/views/izola_rms.v` | same |
+| SPEF, slow / typical / fast | `build/izola_rms/views/izola_rms.{slow,typ,fast}.spef` | `build/izola_rms_eco/views/izola_rms.{slow,typ,fast}.spef` | same |
+| Liberty models, slow / typical / fast | `build/izola_rms/views/izola_rms.{slow,typ,fast}.lib` | `build/izola_rms_eco/views/izola_rms.{slow,typ,fast}.lib` | same |
+| standalone SDC per mode | `build/izola_rms/views/izola_rms.{func,shift}.sdc` | `build/izola_rms_eco/views/izola_rms.{func_eco,shift}.sdc` | same |
+
+Each timing model is written in a session of its own, from an SDC without a driving cell on the clock ports, and a check fails the set when the fast model's clock-to-output is not well under the slow one's. The SDC files are read back alone and must come out unchanged.
 
 ## Layout of the repository
 
