@@ -291,7 +291,7 @@ No flop is added, and no clock cell is added, resized or moved. The new and move
 Clock tree
 ~~~~~~~~~~
 
-The clock cells, their places and the sinks of the tree are kept, and sign-off compares them with the base revision. The router also writes the clock wires. With their non-default rule in force it takes up the trunk and balance nets and moves some of them, and without the rule it writes their wider Metal4 and Metal5 segments back at the default width. The script therefore takes the rule off these nets while the router runs, and then puts back each net's own wire and rule, after checking that its shapes are unchanged. It stops if the router moved one of them.
+The clock cells, their places and the sinks of the tree are kept, and sign-off compares them with the base revision. The router also writes the clock wires. With their non-default rule in force it takes up the trunk and balance nets and moves some of them, and without the rule it writes their wider Metal4 and Metal5 segments back at the default width. While the router runs, the script therefore takes these nets off their pins and wires and puts obstructions of their exact shapes from Metal3 up in their place, so that new routes keep the spacing that the wide wires need. Afterwards each net gets its pins, its own wire and its rule back. It stops if the router wired one of them.
 
 Every clock net's wire is then compared with the base revision's, and any difference stops the script. After extraction, the latest arrival and the skew over the sinks of both clocks must stay within 10 ps of the base revision's extraction at each corner. Single sinks can move further, because leaf nets that ran beside the old output wires lose their coupling, and their paths are timed with the rest.
 
