@@ -24,11 +24,11 @@ izola_rms_eco,die_area_um2,4.13308e+06
 izola_rms_eco,eco_disturbed_pct,0.723798
 izola_rms_eco,excepted_endpoints,8
 izola_rms_eco,exceptions,4
-izola_rms_eco,hold_slack_ns,0.02231
+izola_rms_eco,hold_slack_ns,0.022296
 izola_rms_eco,max_delays_ns,4
 izola_rms_eco,period_ns,8.47
-izola_rms_eco,power_mw,65.0146
-izola_rms_eco,setup_slack_ns,0.306331
+izola_rms_eco,power_mw,65.0103
+izola_rms_eco,setup_slack_ns,0.301215
 izola_rms_eco,synth_cells,31623
 izola_rms_eco,timed_endpoints,29116
 izola_rms_eco,wire_length_um,2.57984e+06

@@ -8,15 +8,17 @@ The block comes in two revisions with the same ports, function, outline, clock t
 
 <img src="doc/layout_eco.png" alt="layout of the ECO revision" width="40%">
 
-The pictures are the GDS of both revisions from `runs/14_release_run.rst` (base above, ECO below), drawn by `flow/stages/picture.py`. The global-route congestion map of the base is `doc/congestion.png`.
+The pictures are the GDS of the signed-off revisions (base above, ECO below), drawn by `flow/stages/picture.py`. The global-route congestion map of the base is `doc/congestion.png`.
 
 ## Status
 
-The base revision is **signed off**: `SIGNOFF PASS izola_rms: 29 passed`. The ECO revision is **not signed off**: `SIGNOFF FAIL izola_rms_eco: 28 passed; failed: routing, drc`, on nine Metal5 spacing violations between the restored clock trunk and one of its new output routes (`signoff/pending`, `runs/14_release_run.rst`). Every own check passed on both. Both come from one clean build of commit `886ba26` (`make final eco views` in an empty build folder beside the locked limits, then `make signoff SIGNOFF_FLAGS=--record` at `8c8b0b8`, which changed no input of any stage). The figures below are from that run and recorded in `runs/signoff.csv`. The fix for the ECO revision is being tried; `signoff run --release` has not been run, and release 1.0 is not yet made.
+Both revisions are **signed off**. The base revision: `SIGNOFF PASS izola_rms: 29 passed` in the recorded run and `SIGNOFF PASS izola_rms: 30 passed` with `--release`. The ECO revision: `SIGNOFF PASS izola_rms_eco: 30 passed` in its recorded run; its `--release` run, started from that record, had not finished when this was written. Every own check passed on both. Release 1.0 is named here once that run passes.
+
+The base revision was built from an empty build folder beside the locked limits by `make final eco views` at commit `886ba26` and signed off by `make signoff SIGNOFF_FLAGS=--record` at `8c8b0b8`, which changed no input of any stage (`runs/14_release_run.rst`). That run's ECO revision failed on nine Metal5 spaces beside the clock trunk. The fix (`runs/15_eco_routing.rst`, commit `51b0483`) changed only the ECO script, so in the same build `make eco views-eco` rebuilt only the ECO revision from the signed-off base, and `make signoff-eco SIGNOFF_FLAGS=--record` at `90cf700` signed it off. Both levels' figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
 
 The base revision is the one the output packer's current floorplan selects. The ECO revision replaces it when the next stepping's floorplan, with the packer east of the block, is approved (`doc/integration.rst`).
 
-Figures come from `runs/14_release_run.rst` (sign-off runs of both levels, recorded in `runs/signoff.csv`) unless another source is named.
+Figures come from the recorded sign-off runs (base: `runs/14_release_run.rst`; ECO: `runs/15_eco_routing.rst`), whose figures are in `runs/signoff.csv`, unless another source is named.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -26,17 +28,17 @@ Figures come from `runs/14_release_run.rst` (sign-off runs of both levels, recor
 | RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | same RTL | `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (five survivors listed below) | same RTL | `mutants` |
 | equivalence | pass | RTL to final netlist | base final netlist to ECO netlist | `equiv`, `rtl` |
-| size | about 32,000 placed cells | 22,780 synthesized, 31,941 placed (318 diodes) with 12 macros | 165 added, 33 moved, 59 removed (0.80%, at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
-| setup, slow corner | 8.47 ns with 5% OCV | +0.301 ns (func), +26.53 ns (shift) | +0.306 ns (func_eco), +26.63 ns (shift) | `slack` |
+| size | about 32,000 placed cells | 22,780 synthesized, 31,941 placed (318 diodes) with 12 macros | 165 added, 33 moved, 59 removed (0.80% by the script's count, 0.72% by sign-off's; at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
+| setup, slow corner | 8.47 ns with 5% OCV | +0.301 ns (func), +26.53 ns (shift) | +0.301 ns (func_eco), +26.62 ns (shift) | `slack` |
 | hold, every corner | met | +0.070 / +0.040 / +0.022 ns slow / typical / fast (func), +0.048 ns worst in shift | +0.072 / +0.042 / +0.022 ns (func_eco), +0.048 ns in shift | `slack` |
-| pixel output budget | 3.8 ns base, 4.6 ns ECO | +2.977 ns at the south pins | +1.972 ns at the east pins | `slack` |
-| pixel input budget | 3.8 ns base, 4.4 ns ECO | +2.731 ns | +2.131 ns | `slack` |
+| pixel output budget | 3.8 ns base, 4.6 ns ECO | +2.977 ns at the south pins | +1.976 ns at the east pins | `slack` |
+| pixel input budget | 3.8 ns base, 4.4 ns ECO | +2.731 ns | +2.133 ns | `slack` |
 | outline | 5:1 from 53%, at most 4,133,080 um2 | 4,536.96 x 910.98 um (4,133,079.8 um2), 55.6% routed | unchanged | `size`, `scripts/check_floorplan.tcl` |
-| clock insertion delay | at most 3.0 ns | 2.557 / 1.630 / 1.160 ns slow / typical / fast | 2.557 / 1.627 / 1.160 ns | `scripts/clock_report.tcl` |
-| clock skew | at most 0.6 ns | 0.387 / 0.192 / 0.131 ns | 0.385 / 0.188 / 0.131 ns | `scripts/clock_report.tcl` |
+| clock insertion delay | at most 3.0 ns | 2.557 / 1.630 / 1.160 ns slow / typical / fast | 2.557 / 1.624 / 1.159 ns | `scripts/clock_report.tcl` |
+| clock skew | at most 0.6 ns | 0.387 / 0.192 / 0.131 ns | 0.394 / 0.191 / 0.133 ns | `scripts/clock_report.tcl` |
 | static drop per rail | 3% | VDD 0.05%, VSS 0.06% (block's own grid) | same | `ir` |
 | power | (no limit) | 64.87 mW on the workload, activity without cell delays | 65.01 mW | `power` |
-| routing, DRC, LVS, antennas | clean | 0 router violations, DRC, LVS and antenna pass | 9 Metal5 spacing violations (routing) and 8 M5.b, 8 M5.e (DRC), open; LVS and antenna pass | `routing`, `drc`, `lvs`, `antenna` |
+| routing, DRC, LVS, antennas | clean | 0 router violations, DRC, LVS and antenna pass | same | `routing`, `drc`, `lvs`, `antenna` |
 | slew, capacitance, fanout | within limits | pass | pass | `electrical` |
 | scan shift, reset, floorplan rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
