@@ -12,9 +12,9 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-Both revisions are **signed off**. The base revision: `SIGNOFF PASS izola_rms: 29 passed` in the recorded run and `SIGNOFF PASS izola_rms: 30 passed` with `--release`. The ECO revision: `SIGNOFF PASS izola_rms_eco: 30 passed` in its recorded run; its `--release` run, started from that record, had not finished when this was written. Every own check passed on both. Release 1.0 is named here once that run passes.
+Both revisions are **signed off**. The base revision: `SIGNOFF PASS izola_rms: 29 passed` in the recorded run and `SIGNOFF PASS izola_rms: 30 passed` with `--release`. The ECO revision: `SIGNOFF PASS izola_rms_eco: 30 passed` in its recorded run and `SIGNOFF PASS izola_rms_eco: 31 passed` with `--release`. Every own check passed on both, and CI passed at `7281b33` (5 passed, 0 failed). **Release 1.0 is commit `7281b33`** (tag `v1.0`), which holds both revisions' scripts and their sign-off record.
 
-The base revision was built from an empty build folder beside the locked limits by `make final eco views` at commit `886ba26` and signed off by `make signoff SIGNOFF_FLAGS=--record` at `8c8b0b8`, which changed no input of any stage (`runs/14_release_run.rst`). That run's ECO revision failed on nine Metal5 spaces beside the clock trunk. The fix (`runs/15_eco_routing.rst`, commit `51b0483`) changed only the ECO script, so in the same build `make eco views-eco` rebuilt only the ECO revision from the signed-off base, and `make signoff-eco SIGNOFF_FLAGS=--record` at `90cf700` signed it off. Both levels' figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
+The base revision was built from an empty build folder beside the locked limits by `make final eco views` at commit `886ba26` and signed off by `make signoff SIGNOFF_FLAGS=--record` at `8c8b0b8`, which changed no input of any stage (`runs/14_release_run.rst`). That run's ECO revision failed on nine Metal5 spaces beside the clock trunk. The fix (`runs/15_eco_routing.rst`, commit `51b0483`) changed only the ECO script, so in the same build `make eco views-eco` rebuilt only the ECO revision from the signed-off base, and `make signoff-eco SIGNOFF_FLAGS=--record` at `90cf700` signed it off. Both levels' figures are in `runs/signoff.csv`, and `signoff/pending` is empty. No single `make signoff` has yet passed both levels at once: the base's verdict comes from the run that failed the ECO, and the ECO's from the follow-up in the same build.
 
 The base revision is the one the output packer's current floorplan selects. The ECO revision replaces it when the next stepping's floorplan, with the packer east of the block, is approved (`doc/integration.rst`).
 
