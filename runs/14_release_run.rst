@@ -90,6 +90,14 @@ The project's own checks passed on both final databases: floorplan rules
 0.385 / 0.188 / 0.131 ns), scan shift through all 8 chains, and the
 four-state reset simulation.
 
-``signoff run --release`` has not been run: the command takes ``--release``
-and ``--record`` only in separate runs, and the release run waits for the
-ECO revision to pass.
+``signoff run --release`` takes ``--release`` and ``--record`` only in
+separate runs, so each level's release run followed its recorded run in the
+same build and compared its figures with the record:
+
+::
+
+    SIGNOFF PASS izola_rms: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS izola_rms_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO revision's release run is that of its second build
+(``runs/15_eco_routing.rst``). Release 1.0 is commit ``7281b33``.
