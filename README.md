@@ -56,6 +56,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the model check, the flow through detailed placement with its checks, the floorplan check on good and bad inputs, and `signoff run --early` on the placed database |
 | `make signoff` | everything that is out of date for both revisions: the base from synthesis to GDS, the ECO revision from the base's routed database (`make eco`), the views of both (`make views`) and the layout pictures, then `signoff run` on `signoff/izola_rms.toml` and `signoff/izola_rms_eco.toml` side by side and the project's own checks on both final databases (floorplan and scan rules, clock insertion and skew, scan shift, four-state reset); every part runs even after a failure, and `SIGNOFF_FLAGS="--record --release"` passes the command's flags through |
 | `make signoff-base` | the base revision alone, the command and its own checks |
+| `make signoff-eco` | the ECO revision alone, the command and its own checks (clock, scan shift, reset) |
 | `make eco` | the ECO revision in `build/izola_rms_eco/`, from a copy of the base's `final.odb` |
 | `make views` | the hand-off views of both revisions (`views-base`, `views-eco`), listed below |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to one stage, a database per stage under `build/izola_rms/` |
