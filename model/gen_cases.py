@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import izola_model as model  # noqa: E402
 
 NUM_DIRECTIONS = 6
-CASE_NAMES = ("rm_small", "bn_small", "rm_full", "bn_full", "rm_edges", "rm_ties", "gs_a", "gs_b")
+CASE_NAMES = ("rm_small", "bn_small", "rm_full", "bn_full", "rm_edges", "rm_ties", "gs_a", "gs_b", "rm_origin")
 IDLE = (0, 0, 0, 0)
 FRAME_GAP = 48
 TRAILING_IDLE = 48
@@ -305,6 +305,19 @@ def case_gain_swap(name):
     return finish(name, config, random_gains(gains), cycles)
 
 
+def case_rm_origin():
+    # Pixel 0 lies in zone column 1 at offset 42 (ZONE_ORIGIN 90 is under two
+    # zone widths), so the first zone edge falls at pixel 6. The offset has
+    # bits 5, 3 and 1 set, and the other cases start at offset 0 or past
+    # column 1.
+    rng = random.Random(10)
+    config = model.Config(mode=model.MODE_REMOSAIC, line_pixels=48, frame_rows=12,
+                          zone_origin=90, zone_width=48, zone_height=6, hysteresis=16)
+    gain_words = random_gains(rng)
+    cycles = stream([random_frame(rng, 12, 48)], rng, gaps=True, blank_range=(32, 40))
+    return finish("rm_origin", config, gain_words, cycles)
+
+
 def build_case(name):
     if name == "rm_small":
         return case_small(name, model.MODE_REMOSAIC, 1)
@@ -320,6 +333,8 @@ def build_case(name):
         return case_rm_ties()
     if name in ("gs_a", "gs_b"):
         return case_gain_swap(name)
+    if name == "rm_origin":
+        return case_rm_origin()
     raise SystemExit(f"unknown case {name}")
 
 

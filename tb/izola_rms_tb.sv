@@ -621,13 +621,14 @@ module izola_rms_tb;
     if (!cfg_rst_n) cfg_reset_edges++;
   end
 
-  // every reset pulse of the bench lasts at least three cycles of its running clock
+  // every reset pulse of the bench lasts at least three cycles of its running
+  // clock, except the direct pulses of run_scan_reset in scan mode
   always @(negedge pix_rst_n) pix_reset_edges = 0;
   always @(negedge cfg_rst_n) cfg_reset_edges = 0;
 
   always @(posedge pix_rst_n) begin
     $display("pix_rst_n rose after %0d pix_clk cycles low", pix_reset_edges);
-    if (pix_reset_edges < 3) record_error($sformatf("bench: pix_rst_n held low for %0d pix_clk cycles, under three", pix_reset_edges));
+    if (pix_reset_edges < 3 && !scan_mode) record_error($sformatf("bench: pix_rst_n held low for %0d pix_clk cycles, under three", pix_reset_edges));
   end
 
   always @(posedge cfg_rst_n) begin
@@ -647,12 +648,17 @@ module izola_rms_tb;
     return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
   endfunction
 
+  // In scan mode pix_rst_n is the domain's reset with no synchronizer, so a
+  // pulse between edges clears the outputs at once: the cycle of such a pulse
+  // is left out here and checked by run_scan_reset itself.
+  int direct_reset_cycle;
+
   always @(posedge pix_clk) begin : pixel_outputs_steady
     logic [32:0] after_edge;
     #(EDGE_MARGIN_NS);
     after_edge = pixel_outputs();
     #(period_ns - 2.0 * EDGE_MARGIN_NS);
-    if (checking && pixel_outputs() !== after_edge)
+    if (checking && cycle != direct_reset_cycle && pixel_outputs() !== after_edge)
       record_error($sformatf("pixel outputs changed between rising pix_clk edges (pix_rst_n %b): valid %b data %s became valid %b data %s",
                              pix_rst_n, after_edge[32], pixels(after_edge[29:0]), pix_out_valid, pixels(pix_out_data)));
   end
@@ -970,6 +976,21 @@ module izola_rms_tb;
     finish_output();
     check_errors(0, "after rm_ties");
     check_read(ADDR_FRAME_COUNT, frames_before + in_frames, 32'hFFFF, "FRAME_COUNT after rm_ties");
+  endtask
+
+  // rm_origin follows in the same run, so FRAME_COUNT carries on from rm_small
+  task automatic run_small_and_origin();
+    int frames_before;
+
+    run_case("rm_small", STYLE_AS_IS);
+    frames_before = in_frames;
+    load_case("rm_origin");
+    configure();
+    for (int frame = 0; frame < in_frames; frame++)
+      play_frame(frame, STYLE_AS_IS, 1'b1, frame > 0 ? 0 : FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
+    finish_output();
+    check_errors(0, "after rm_origin");
+    check_read(ADDR_FRAME_COUNT, frames_before + in_frames, 32'hFFFF, "FRAME_COUNT after rm_origin");
   endtask
 
   task automatic run_workload();
@@ -1672,6 +1693,72 @@ module izola_rms_tb;
     $display("errors: %0d output beats of abandoned frames were not checked", unspecified_beats);
   endtask
 
+  // Scan mode with scan_en low, as in the capture cycles of a scan test: the
+  // reset synchronizers are bypassed and pix_rst_n clears the pixel domain
+  // directly. A pulse of a quarter period between two edges comes in the cycle
+  // before the start-of-line beat of output row 2 leaves. Every pixel output
+  // must be zero at once and after the next edge, and the abandoned frame
+  // must give no further beat. A clean frame in functional mode follows.
+  task automatic run_scan_reset();
+    int row_period;
+    int sol_cycles[2];
+    int seen;
+    int waited;
+
+    load_case("rm_small");
+    configure();
+    if (case_mode != 0) fail_now("bench: scan_reset needs a remosaic case");
+    row_period = line_pixels / 3 + MIN_BLANK;
+
+    @(negedge pix_clk);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    play_frame(0, STYLE_PACKED, 1'b1, FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
+
+    // the output rows of a packed frame leave one row period apart
+    seen = 0;
+    waited = 0;
+    while (seen < 2) begin
+      @(negedge pix_clk);
+      if (pix_out_valid && pix_out_sol) begin
+        sol_cycles[seen] = cycle;
+        seen++;
+      end
+      waited++;
+      if (waited > 20 * row_period) fail_now("scan_reset: no start-of-line beat on the outputs");
+    end
+    if (sol_cycles[1] - sol_cycles[0] != row_period)
+      fail_now($sformatf("bench: output rows %0d cycles apart, not the row period of %0d", sol_cycles[1] - sol_cycles[0], row_period));
+
+    while (cycle < sol_cycles[1] + row_period - 1) @(negedge pix_clk);
+    direct_reset_cycle = cycle;
+    pix_rst_n = 1'b0;
+    abandon(1'b0, frame_serial - 1);
+    #(period_ns / 4.0);
+    pix_rst_n = 1'b1;
+    $display("scan_reset: pix_rst_n low for %.3f ns in cycle %0d, one cycle before row 2 would leave", period_ns / 4.0, cycle);
+    #(period_ns / 8.0);
+    if (pixel_outputs() !== '0)
+      record_error($sformatf("scan_reset: pixel outputs valid %b sof %b sol %b data 0x%h just after a direct reset pulse, expected zero",
+                             pix_out_valid, pix_out_sof, pix_out_sol, pix_out_data));
+    @(negedge pix_clk);
+    if (pixel_outputs() !== '0)
+      record_error($sformatf("scan_reset: pixel outputs valid %b sof %b sol %b data 0x%h after the edge behind a direct reset pulse, expected zero",
+                             pix_out_valid, pix_out_sof, pix_out_sol, pix_out_data));
+    finish_stream();
+    wait_cycles(SETTLE_CYCLES);
+
+    @(negedge pix_clk);
+    scan_mode = 1'b0;
+    wait_cycles(4);
+    axi_write(ADDR_ERRORS, '1, 4'hF, OKAY);
+    wait_gains_ready();
+    play_frame(1, STYLE_PACKED, 1'b1, FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
+    finish_output();
+    check_errors(0, "after a clean frame behind the direct reset");
+    check_read(ADDR_FRAME_COUNT, 1, 32'hFFFF, "FRAME_COUNT after the direct reset and a clean frame");
+  endtask
+
   // frames 32 cycles apart, with gaps after the first beat and before the last
   task automatic run_gaps();
     load_case("rm_small");
@@ -1731,6 +1818,7 @@ module izola_rms_tb;
     abandon_lenient = 1'b0;
     lenient_until = -1;
     unspecified_beats = 0;
+    direct_reset_cycle = -1;
     checking = 1'b0;
     measuring = 1'b0;
     worst_latency = 0;
@@ -1747,14 +1835,17 @@ module izola_rms_tb;
     reset_block();
     $display("test %s, pix_clk period %.3f ns", test, period_ns);
 
-    if (test == "rm_small") run_case("rm_small", STYLE_AS_IS);
+    if (test == "rm_small") run_small_and_origin();
     else if (test == "bn_small") run_case("bn_small", STYLE_AS_IS);
     else if (test == "rm_full") run_case("rm_full", STYLE_GAPS);
     else if (test == "bn_full") run_case("bn_full", STYLE_AS_IS);
     else if (test == "rm_edges") run_edges_and_ties();
     else if (test == "workload") run_workload();
     else if (test == "gain_seq") run_gain_sequence();
-    else if (test == "pix_reset") run_pixel_reset();
+    else if (test == "pix_reset") begin
+      run_pixel_reset();
+      run_scan_reset();
+    end
     else if (test == "cfg_reset") run_cfg_reset();
     else if (test == "axi") run_axi();
     else if (test == "errors") run_errors();
