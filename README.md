@@ -25,8 +25,8 @@ Figures come from the recorded sign-off runs (base: `runs/14_release_run.rst`; E
 | pixel throughput | 3.0 pixels a cycle | 3.0 | 3.0 | bench run `test=workload` |
 | latency beyond the row delay | at most 18 cycles | 13 cycles | 13 cycles | bench run `test=workload` |
 | bench, RTL and netlists | all pass | 16 of 16 bench items, gate simulation of the synthesized and final netlists | same | `bench`, `gatesim` |
-| RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | same RTL | `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (five survivors listed below) | same RTL | `mutants` |
+| RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.7%, from `--only design,bench,coverage` on the tree of `5dcef91` | same RTL | `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (three survivors, `doc/mutants.rst`), from `--only design,bench,mutants` on the tree of `5dcef91` | same RTL | `mutants` |
 | equivalence | pass | RTL to final netlist | base final netlist to ECO netlist | `equiv`, `rtl` |
 | size | about 32,000 placed cells | 22,780 synthesized, 31,941 placed (318 diodes) with 12 macros | 165 added, 33 moved, 59 removed (0.80% by the script's count, 0.72% by sign-off's; at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
 | setup, slow corner | 8.47 ns with 5% OCV | +0.301 ns (func), +26.53 ns (shift) | +0.301 ns (func_eco), +26.62 ns (shift) | `slack` |
@@ -42,7 +42,7 @@ Figures come from the recorded sign-off runs (base: `runs/14_release_run.rst`; E
 | slew, capacitance, fanout | within limits | pass | pass | `electrical` |
 | scan shift, reset, floorplan rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
-Weaknesses that stand: five mutants survive the bench (two registers that are never reset, `u_gradient.masked_q` and `u_interpolator.rm_sol`, one inverted bit of `u_frame_ctrl.blank_count_q`, one stuck bit of `u_frame_ctrl.origin_offset` and one clock-gate enable stuck at 1 for `u_capture_gate_b4`), and each still needs a bench check that catches it. The decks did not check density, which the top must do with its fill. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
+Weaknesses that stand: three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` gives for each the reasoning, from the RTL, that no input sequence at the ports tells it from the design; the sign-off command's proof did not decide them and no other proof was run, so they stay listed. The two other survivors of release 1.0 now fail bench runs (case `rm_origin`, and a direct reset pulse in scan mode). The decks did not check density, which the top must do with its fill. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
 
 
 ## Tools
@@ -54,7 +54,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the model check, the flow through detailed placement with its checks, the floorplan check on good and bad inputs, and `signoff run --early` on the placed database |
-| `make signoff` | everything that is out of date for both revisions: the base from synthesis to GDS, the ECO revision from the base's routed database (`make eco`), the views of both (`make views`) and the layout pictures, then `signoff run` on `signoff/izola_rms.toml` and `signoff/izola_rms_eco.toml` side by side and the project's own checks on both final databases (floorplan and scan rules, clock insertion and skew, scan shift, four-state reset); every part runs even after a failure, and `SIGNOFF_FLAGS="--record --release"` passes the command's flags through |
+| `make signoff` | everything that is out of date for both revisions: the base from synthesis to GDS, the ECO revision from the base's routed database (`make eco`), the views of both (`make views`) and the layout pictures, then `signoff run` on `signoff/izola_rms.toml` and `signoff/izola_rms_eco.toml` side by side and the project's own checks on both final databases (floorplan and scan rules, clock insertion and skew, scan shift, four-state reset); every part runs even after a failure, and `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` passes the command's flag through (the command takes one of them in a run) |
 | `make signoff-base` | the base revision alone, the command and its own checks |
 | `make signoff-eco` | the ECO revision alone, the command and its own checks (clock, scan shift, reset) |
 | `make eco` | the ECO revision in `build/izola_rms_eco/`, from a copy of the base's `final.odb` |
