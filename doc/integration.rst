@@ -89,9 +89,25 @@ The chains hold all 4,778 flops and are the same in both revisions. The flow wri
 Left to the top
 ---------------
 
-The GDS of the block has filler cells but no metal or active fill, and the sign-off of the block did not check density. The top must fill the area of the block together with the rest of the die and check density over it.
+The GDS of the block has filler cells but no metal or active fill, and the sign-off of the block did not check density. The top must fill the area of the block together with the rest of the die and check density over it. The kit's density deck (``density.drc``, run outside sign-off on the base revision's ``final.gds`` of the clean build of ``17ec23e``, ``runs/16_clean_signoff.rst``) gives the block's own densities over its outline, every one of them under the minimum and none over a maximum:
 
-The abstract carries no antenna values, so a net that the top routes to a pin of the block can break the antenna rule in the GDS while the antenna check of the top passes. The top must place an ``sg13g2_antennanp`` beside each input pin of the block and beside each gate that an output of the block drives, before global routing. Its GDS must be checked with an antenna deck that does not count a diode joined only through a higher metal.
+========== ============ ========= =========================================================
+layer      block alone  minimum   800 x 800 um windows under the local minimum of 25%
+========== ============ ========= =========================================================
+Activ      31.1%        35%       (no local rule)
+GatPoly    24.3%        15%       (passes)
+Metal1     25.3%        35%       12, lowest 20.7%
+Metal2     17.9%        35%       22, lowest 14.0%
+Metal3     20.5%        35%       20, lowest 14.9%
+Metal4     20.7%        35%       20, lowest 15.5%
+Metal5     11.5%        35%       22, lowest 7.7%
+TopMetal1  10.1%        25%       (no local rule)
+TopMetal2  0%           25%       (no local rule; the top's layer)
+========== ============ ========= =========================================================
+
+The deck was not run on the ECO revision, whose layout differs from the base only in 257 cells and 231 nets.
+
+The abstract carries no antenna values, so a net that the top routes to a pin of the block can break the antenna rule in the GDS while the antenna check of the top passes. The top must place an ``sg13g2_antennanp`` beside each input pin of the block and beside each gate that an output of the block drives, before global routing. Its GDS must be checked with an antenna deck that does not count a diode joined only through a higher metal. Such a deck (the kit's ``antenna.drc`` with a diode or driver counted only from the layer at which it joins the gate's net) was run outside sign-off on the base revision's ``final.gds`` of the clean build of ``17ec23e``. It flags two nets inside the block, which the kit's own deck in sign-off passes: the clock pin of line bank ``u_line_buffer.u_bank_a3`` (net ``clock_balance_net_19915529``, a double-width clock wire, cumulative ratio 243.8 from Metal4 up against 200) and the data input of ``u_xtalk.gain_q[8]`` (200.8 from Metal3 up). No net of a pin of the block is flagged. On the GDS of an earlier clean build (``runs/13_clean_run.rst``, before the buffers beside the macro inputs) the same deck flagged two other nets, at 200.5 (an input of line bank ``u_bank_a3``) and 200.2.
 
 The top also builds the TopMetal2 grid over the block and joins it to the TopMetal1 stripes, balances ``pix_clk`` and ``cfg_clk`` against the insertion delay of the block, and holds ``scan_en`` and ``scan_mode`` low outside test.
 

@@ -18,3 +18,4 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 13_clean_run.rst,clean make final of 22c7d96 and a whole sign-off run,sign-off,22792,31694,0.529,0.597,0.000,0.010,0,0,4536.96 x 910.98,56
 14_release_run.rst,both revisions from one clean build and sign-off (base SIGNOFF PASS; ECO routing and drc),sign-off,22792,31941,0.301,0.546,0.000,0.022,0,0,4536.96 x 910.98,55.6
 15_eco_routing.rst,ECO with the held clock nets replaced by obstructions while routing,sign-off,22792,32047,0.301,,0.000,0.022,,0,4536.96 x 910.98,55.7
+16_clean_signoff.rst,one clean make signoff of 17ec23e (both revisions SIGNOFF PASS),sign-off,22792,31941,0.301,0.546,0.000,0.022,0,0,4536.96 x 910.98,55.7

@@ -14,11 +14,11 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 Both revisions are **signed off**. The base revision: `SIGNOFF PASS izola_rms: 29 passed` in the recorded run and `SIGNOFF PASS izola_rms: 30 passed` with `--release`. The ECO revision: `SIGNOFF PASS izola_rms_eco: 30 passed` in its recorded run and `SIGNOFF PASS izola_rms_eco: 31 passed` with `--release`. Every own check passed on both, and CI passed at `7281b33` (5 passed, 0 failed). **Release 1.0 is commit `7281b33`** (tag `v1.0`), which holds both revisions' scripts and their sign-off record.
 
-The base revision was built from an empty build folder beside the locked limits by `make final eco views` at commit `886ba26` and signed off by `make signoff SIGNOFF_FLAGS=--record` at `8c8b0b8`, which changed no input of any stage (`runs/14_release_run.rst`). That run's ECO revision failed on nine Metal5 spaces beside the clock trunk. The fix (`runs/15_eco_routing.rst`, commit `51b0483`) changed only the ECO script, so in the same build `make eco views-eco` rebuilt only the ECO revision from the signed-off base, and `make signoff-eco SIGNOFF_FLAGS=--record` at `90cf700` signed it off. Both levels' figures are in `runs/signoff.csv`, and `signoff/pending` is empty. No single `make signoff` has yet passed both levels at once: the base's verdict comes from the run that failed the ECO, and the ECO's from the follow-up in the same build.
+One clean `make signoff SIGNOFF_FLAGS=--record` of commit `17ec23e`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing (`runs/16_clean_signoff.rst`, 1 hour 46 minutes). Its figures equal those already in `runs/signoff.csv` from the runs before release 1.0 (`runs/14_release_run.rst`, `runs/15_eco_routing.rst`), and `signoff/pending` is empty. The `--release` runs of release 1.0 were made at `7281b33` in the build of those earlier runs.
 
 The base revision is the one the output packer's current floorplan selects. The ECO revision replaces it when the next stepping's floorplan, with the packer east of the block, is approved (`doc/integration.rst`).
 
-Figures come from the recorded sign-off runs (base: `runs/14_release_run.rst`; ECO: `runs/15_eco_routing.rst`), whose figures are in `runs/signoff.csv`, unless another source is named.
+Figures come from the clean sign-off run of `17ec23e` (`runs/16_clean_signoff.rst`), whose figures are in `runs/signoff.csv`, unless another source is named.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -42,7 +42,7 @@ Figures come from the recorded sign-off runs (base: `runs/14_release_run.rst`; E
 | slew, capacitance, fanout | within limits | pass | pass | `electrical` |
 | scan shift, reset, floorplan rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
-Weaknesses that stand: three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` gives for each the reasoning, from the RTL, that no input sequence at the ports tells it from the design; the sign-off command's proof did not decide them and no other proof was run, so they stay listed. The two other survivors of release 1.0 now fail bench runs (case `rm_origin`, and a direct reset pulse in scan mode). The decks did not check density, which the top must do with its fill. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
+Weaknesses that stand: three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` gives for each the reasoning, from the RTL, that no input sequence at the ports tells it from the design; the sign-off command's proof did not decide them and no other proof was run, so they stay listed. The two other survivors of release 1.0 now fail bench runs (case `rm_origin`, and a direct reset pulse in scan mode). The sign-off decks do not check density: the kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (Metal5 11.5% against 35%, table in `doc/integration.rst`) and none over a maximum, so the top must fill over the block. The kit's antenna deck, changed to count a diode or driver only from the layer where it joins, flags two nets inside the block on the same GDS (the clock pin net of line bank `u_bank_a3` at a ratio of 243.8 against 200, and an input of `u_xtalk.gain_q[8]` at 200.8), which the deck that sign-off runs passes; they are not repaired. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
 
 
 ## Tools
