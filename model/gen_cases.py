@@ -234,33 +234,33 @@ def tie_coverage(image, hysteresis):
 
 # cases
 
-def case_small(name, mode, seed):
+def random_case(name, seed, config, frames, gaps, blank_range, row_delay=0):
+    """Random gains, then random frames of the configured size, drawn in that order from one seed."""
     rng = random.Random(seed)
+    gain_words = random_gains(rng)
+    images = [random_frame(rng, config.frame_rows, config.line_pixels) for _ in range(frames)]
+    cycles = stream(images, rng, gaps=gaps, blank_range=blank_range)
+    return finish(name, config, gain_words, cycles, row_delay=row_delay)
+
+
+def case_small(name, mode, seed):
     config = model.Config(mode=mode, line_pixels=48, frame_rows=12, zone_origin=0,
                           zone_width=12, zone_height=6, hysteresis=200)
-    gain_words = random_gains(rng)
-    frames = [random_frame(rng, 12, 48) for _ in range(2)]
-    cycles = stream(frames, rng, gaps=True, blank_range=(32, 40))
-    return finish(name, config, gain_words, cycles)
+    return random_case(name, seed, config, frames=2, gaps=True, blank_range=(32, 40))
 
 
 def case_rm_full():
-    rng = random.Random(3)
     config = model.Config(mode=model.MODE_REMOSAIC, line_pixels=6144, frame_rows=12,
                           zone_origin=6144, zone_width=1368, zone_height=6, hysteresis=16)
-    gain_words = random_gains(rng)
-    cycles = stream([random_frame(rng, 12, 6144)], rng, gaps=False, blank_range=(32, 32))
     row_period = 6144 // 3 + 32
-    return finish("rm_full", config, gain_words, cycles, row_delay=3 * row_period)
+    return random_case("rm_full", 3, config, frames=1, gaps=False, blank_range=(32, 32),
+                       row_delay=3 * row_period)
 
 
 def case_bn_full():
-    rng = random.Random(4)
     config = model.Config(mode=model.MODE_BINNING, line_pixels=6144, frame_rows=6,
                           zone_origin=0, zone_width=684, zone_height=6, hysteresis=16)
-    gain_words = random_gains(rng)
-    cycles = stream([random_frame(rng, 6, 6144)], rng, gaps=True, blank_range=(32, 40))
-    return finish("bn_full", config, gain_words, cycles)
+    return random_case("bn_full", 4, config, frames=1, gaps=True, blank_range=(32, 40))
 
 
 def case_rm_edges():
@@ -310,12 +310,9 @@ def case_rm_origin():
     # zone widths), so the first zone edge falls at pixel 6. The offset has
     # bits 5, 3 and 1 set, and the other cases start at offset 0 or past
     # column 1.
-    rng = random.Random(10)
     config = model.Config(mode=model.MODE_REMOSAIC, line_pixels=48, frame_rows=12,
                           zone_origin=90, zone_width=48, zone_height=6, hysteresis=16)
-    gain_words = random_gains(rng)
-    cycles = stream([random_frame(rng, 12, 48)], rng, gaps=True, blank_range=(32, 40))
-    return finish("rm_origin", config, gain_words, cycles)
+    return random_case("rm_origin", 10, config, frames=1, gaps=True, blank_range=(32, 40))
 
 
 def build_case(name):

@@ -963,34 +963,19 @@ module izola_rms_tb;
     check_read(ADDR_FRAME_COUNT, in_frames, 32'hFFFF, "FRAME_COUNT");
   endtask
 
-  // rm_ties follows in the same run, so FRAME_COUNT carries on from rm_edges
-  task automatic run_edges_and_ties();
+  // the second case follows the first in the same run, so FRAME_COUNT carries on
+  task automatic run_case_pair(input string first, input string second);
     int frames_before;
 
-    run_case("rm_edges", STYLE_AS_IS);
+    run_case(first, STYLE_AS_IS);
     frames_before = in_frames;
-    load_case("rm_ties");
+    load_case(second);
     configure();
     for (int frame = 0; frame < in_frames; frame++)
       play_frame(frame, STYLE_AS_IS, 1'b1, frame > 0 ? 0 : FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
     finish_output();
-    check_errors(0, "after rm_ties");
-    check_read(ADDR_FRAME_COUNT, frames_before + in_frames, 32'hFFFF, "FRAME_COUNT after rm_ties");
-  endtask
-
-  // rm_origin follows in the same run, so FRAME_COUNT carries on from rm_small
-  task automatic run_small_and_origin();
-    int frames_before;
-
-    run_case("rm_small", STYLE_AS_IS);
-    frames_before = in_frames;
-    load_case("rm_origin");
-    configure();
-    for (int frame = 0; frame < in_frames; frame++)
-      play_frame(frame, STYLE_AS_IS, 1'b1, frame > 0 ? 0 : FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
-    finish_output();
-    check_errors(0, "after rm_origin");
-    check_read(ADDR_FRAME_COUNT, frames_before + in_frames, 32'hFFFF, "FRAME_COUNT after rm_origin");
+    check_errors(0, {"after ", second});
+    check_read(ADDR_FRAME_COUNT, frames_before + in_frames, 32'hFFFF, {"FRAME_COUNT after ", second});
   endtask
 
   task automatic run_workload();
@@ -1835,11 +1820,11 @@ module izola_rms_tb;
     reset_block();
     $display("test %s, pix_clk period %.3f ns", test, period_ns);
 
-    if (test == "rm_small") run_small_and_origin();
+    if (test == "rm_small") run_case_pair("rm_small", "rm_origin");
     else if (test == "bn_small") run_case("bn_small", STYLE_AS_IS);
     else if (test == "rm_full") run_case("rm_full", STYLE_GAPS);
     else if (test == "bn_full") run_case("bn_full", STYLE_AS_IS);
-    else if (test == "rm_edges") run_edges_and_ties();
+    else if (test == "rm_edges") run_case_pair("rm_edges", "rm_ties");
     else if (test == "workload") run_workload();
     else if (test == "gain_seq") run_gain_sequence();
     else if (test == "pix_reset") begin
