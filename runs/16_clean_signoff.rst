@@ -104,3 +104,22 @@ that sign-off does not run were run by hand (KLayout, batch mode):
   512x64 SRAM alone flags nothing.
 
 Neither deck was run on the ECO revision.
+
+Release runs
+------------
+
+The clone was then brought to ``f8ed0fd``, which adds the bench checks of
+``5dcef91`` (case ``rm_origin`` and a direct reset pulse in scan mode), this
+record and documentation; no stage input changed, so no stage ran again.
+``make signoff SIGNOFF_FLAGS=--release`` in the same build (16:05 to 16:42,
+exit 0) gave::
+
+    SIGNOFF PASS izola_rms: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS izola_rms_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed on both (18 and 19 figures within 2% of
+``runs/signoff.csv``), and every own check passed again with the same
+figures. Both drc checks noted that the kit's extra rules are not run at a
+release of over 10,000 cells. Runs of ``--only coverage,mutants --record``
+made before them stopped with "the checks that ran gave no figure", as
+neither check gives a recorded figure; they changed nothing.

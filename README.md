@@ -12,9 +12,9 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-Both revisions are **signed off**. The base revision: `SIGNOFF PASS izola_rms: 29 passed` in the recorded run and `SIGNOFF PASS izola_rms: 30 passed` with `--release`. The ECO revision: `SIGNOFF PASS izola_rms_eco: 30 passed` in its recorded run and `SIGNOFF PASS izola_rms_eco: 31 passed` with `--release`. Every own check passed on both, and CI passed at `7281b33` (5 passed, 0 failed). **Release 1.0 is commit `7281b33`** (tag `v1.0`), which holds both revisions' scripts and their sign-off record.
+Both revisions are **signed off**. **Release 1.1 is commit `f8ed0fd`** (tag `v1.1`): `make signoff SIGNOFF_FLAGS=--release` there gave `SIGNOFF PASS izola_rms: 30 passed` and `SIGNOFF PASS izola_rms_eco: 31 passed`, with every own check passing on both. It adds to release 1.0 (`7281b33`, tag `v1.0`) two bench checks that catch mutants which survived release 1.0, and no change to the RTL, constraints or flow.
 
-One clean `make signoff SIGNOFF_FLAGS=--record` of commit `17ec23e`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing (`runs/16_clean_signoff.rst`, 1 hour 46 minutes). Its figures equal those already in `runs/signoff.csv` from the runs before release 1.0 (`runs/14_release_run.rst`, `runs/15_eco_routing.rst`), and `signoff/pending` is empty. The `--release` runs of release 1.0 were made at `7281b33` in the build of those earlier runs.
+One clean `make signoff SIGNOFF_FLAGS=--record` of commit `17ec23e`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing (`runs/16_clean_signoff.rst`, 1 hour 46 minutes). Its figures equal those already in `runs/signoff.csv` from the runs before release 1.0 (`runs/14_release_run.rst`, `runs/15_eco_routing.rst`), and `signoff/pending` is empty. The `--release` runs of release 1.1 were made in the same build after it, at `f8ed0fd`, where no stage input had changed.
 
 The base revision is the one the output packer's current floorplan selects. The ECO revision replaces it when the next stepping's floorplan, with the packer east of the block, is approved (`doc/integration.rst`).
 
@@ -25,8 +25,8 @@ Figures come from the clean sign-off run of `17ec23e` (`runs/16_clean_signoff.rs
 | pixel throughput | 3.0 pixels a cycle | 3.0 | 3.0 | bench run `test=workload` |
 | latency beyond the row delay | at most 18 cycles | 13 cycles | 13 cycles | bench run `test=workload` |
 | bench, RTL and netlists | all pass | 16 of 16 bench items, gate simulation of the synthesized and final netlists | same | `bench`, `gatesim` |
-| RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.7%, from `--only design,bench,coverage` on the tree of `5dcef91` | same RTL | `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (three survivors, `doc/mutants.rst`), from `--only design,bench,mutants` on the tree of `5dcef91` | same RTL | `mutants` |
+| RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.7%, from the release run of `f8ed0fd` | same RTL | `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (three survivors, `doc/mutants.rst`), from the release run of `f8ed0fd` | same RTL | `mutants` |
 | equivalence | pass | RTL to final netlist | base final netlist to ECO netlist | `equiv`, `rtl` |
 | size | about 32,000 placed cells | 22,780 synthesized, 31,941 placed (318 diodes) with 12 macros | 165 added, 33 moved, 59 removed (0.80% by the script's count, 0.72% by sign-off's; at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
 | setup, slow corner | 8.47 ns with 5% OCV | +0.301 ns (func), +26.53 ns (shift) | +0.301 ns (func_eco), +26.62 ns (shift) | `slack` |
