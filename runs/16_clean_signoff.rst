@@ -98,8 +98,9 @@ that sign-off does not run were run by hand (KLayout, batch mode):
   ``doc/integration.rst``. The block carries no fill by design.
 - ``antenna.drc`` changed so that a diode or driver counts only from the
   layer at which it joins the gate's net (10 minutes): two nets over the
-  ratio of 200, the clock pin net of line bank ``u_bank_a3`` at 243.8 and
-  the data input of ``u_xtalk.gain_q[8]`` at 200.8. The kit's deck as
+  ratio of 200, a gate inside line bank ``u_bank_a3`` beside its ``A_CLK``
+  and ``A_MEN`` pins at 243.8 and the data input of ``u_xtalk.gain_q[8]`` at
+  200.8. The kit's deck as
   sign-off runs it passes both. The same changed deck on the kit's
   512x64 SRAM alone flags nothing.
 

@@ -12,7 +12,7 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-Both revisions are **signed off**. **Release 1.1 is commit `f8ed0fd`** (tag `v1.1`): `make signoff SIGNOFF_FLAGS=--release` there gave `SIGNOFF PASS izola_rms: 30 passed` and `SIGNOFF PASS izola_rms_eco: 31 passed`, with every own check passing on both. It adds to release 1.0 (`7281b33`, tag `v1.0`) two bench checks that catch mutants which survived release 1.0, and no change to the RTL, constraints or flow.
+Both revisions are **signed off**. **Release 1.1 is commit `f8ed0fd`** (tag `v1.1`): `make signoff SIGNOFF_FLAGS=--release` there gave `SIGNOFF PASS izola_rms: 30 passed` and `SIGNOFF PASS izola_rms_eco: 31 passed`, with every own check passing on both. It adds to release 1.0 (`7281b33`, tag `v1.0`) two bench checks that catch mutants which survived release 1.0, and no change to the RTL, constraints or flow. CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `c8137e0` (5 passed, 0 failed, 8 minutes).
 
 One clean `make signoff SIGNOFF_FLAGS=--record` of commit `17ec23e`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing (`runs/16_clean_signoff.rst`, 1 hour 46 minutes). Its figures equal those already in `runs/signoff.csv` from the runs before release 1.0 (`runs/14_release_run.rst`, `runs/15_eco_routing.rst`), and `signoff/pending` is empty. The `--release` runs of release 1.1 were made in the same build after it, at `f8ed0fd`, where no stage input had changed.
 
@@ -42,7 +42,7 @@ Figures come from the clean sign-off run of `17ec23e` (`runs/16_clean_signoff.rs
 | slew, capacitance, fanout | within limits | pass | pass | `electrical` |
 | scan shift, reset, floorplan rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
-Weaknesses that stand: three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` gives for each the reasoning, from the RTL, that no input sequence at the ports tells it from the design; the sign-off command's proof did not decide them and no other proof was run, so they stay listed. The two other survivors of release 1.0 now fail bench runs (case `rm_origin`, and a direct reset pulse in scan mode). The sign-off decks do not check density: the kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (Metal5 11.5% against 35%, table in `doc/integration.rst`) and none over a maximum, so the top must fill over the block. The kit's antenna deck, changed to count a diode or driver only from the layer where it joins, flags two nets inside the block on the same GDS (the clock pin net of line bank `u_bank_a3` at a ratio of 243.8 against 200, and an input of `u_xtalk.gain_q[8]` at 200.8), which the deck that sign-off runs passes; they are not repaired. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
+Weaknesses that stand: three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` gives for each the reasoning, from the RTL, that no input sequence at the ports tells it from the design; the sign-off command's proof did not decide them and no other proof was run, so they stay listed. The two other survivors of release 1.0 now fail bench runs (case `rm_origin`, and a direct reset pulse in scan mode). The sign-off decks do not check density: the kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (Metal5 11.5% against 35%, table in `doc/integration.rst`) and none over a maximum, so the top must fill over the block. The kit's antenna deck, changed to count a diode or driver only from the layer where it joins, flags two nets inside the block on the same GDS (a gate inside line bank `u_bank_a3` beside its `A_CLK` and `A_MEN` pins at a ratio of 243.8 against 200, and an input of `u_xtalk.gain_q[8]` at 200.8), which the deck that sign-off runs passes; which of the SRAM's pin nets the first belongs to was not settled, and neither is repaired. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
 
 
 ## Tools
