@@ -107,7 +107,7 @@ TopMetal2  0%           25%       (no local rule; the top's layer)
 
 The deck was not run on the ECO revision, whose layout differs from the base only in 257 cells and 231 nets.
 
-The abstract carries no antenna values, so a net that the top routes to a pin of the block can break the antenna rule in the GDS while the antenna check of the top passes. The top must place an ``sg13g2_antennanp`` beside each input pin of the block and beside each gate that an output of the block drives, before global routing. Its GDS must be checked with an antenna deck that does not count a diode joined only through a higher metal. Such a deck (the kit's ``antenna.drc`` with a diode or driver counted only from the layer at which it joins the gate's net) was run outside sign-off on the base revision's ``final.gds`` of the clean build of ``17ec23e``. It flags two nets inside the block, which the kit's own deck in sign-off passes: a gate inside line bank ``u_line_buffer.u_bank_a3``, 30 um into the SRAM beside its ``A_CLK`` and ``A_MEN`` pins (cumulative ratio 243.8 from Metal4 up against 200; the flow's routes to those two pins are 15 and 19 um of Metal2 and Metal3, the SRAM alone passes the same deck, and which pin net the gate belongs to was not settled) and the data input of ``u_xtalk.gain_q[8]`` (200.8 from Metal3 up). No net of a pin of the block is flagged. On the GDS of an earlier clean build (``runs/13_clean_run.rst``, before the buffers beside the macro inputs) the same deck flagged two other nets, at 200.5 (an input of line bank ``u_bank_a3``) and 200.2.
+The abstract carries no antenna values, so a net that the top routes to a pin of the block can break the antenna rule in the GDS while the antenna check of the top passes. The top must place an ``sg13g2_antennanp`` beside each input pin of the block and beside each gate that an output of the block drives, before global routing. Its GDS must be checked with an antenna deck that does not count a diode joined only through a higher metal. Such a deck (the kit's ``antenna.drc`` with a diode or driver counted only from the layer at which it joins the gate's net) was run outside sign-off on the base revision's ``final.gds`` of the clean build of ``17ec23e``. It flags two nets inside the block, which the kit's own deck in sign-off passes: the address input ``A_ADDR[0]`` of line bank ``u_line_buffer.u_bank_a3`` (net ``net14314``, shared with ``u_bank_b3``; cumulative ratio 243.8 from Metal4 up against 200, because its route rises to Metal5 for a 1.4 um jog, so the 193 um of Metal4 on the pin side join the driver only at Metal5; the SRAM alone passes the same deck) and the data input of ``u_xtalk.gain_q[8]`` (200.8 from Metal3 up). No net of a pin of the block is flagged. On the GDS of an earlier clean build (``runs/13_clean_run.rst``, before the buffers beside the macro inputs) the same deck flagged two other nets, at 200.5 (an input of line bank ``u_bank_a3``) and 200.2.
 
 The top also builds the TopMetal2 grid over the block and joins it to the TopMetal1 stripes, balances ``pix_clk`` and ``cfg_clk`` against the insertion delay of the block, and holds ``scan_en`` and ``scan_mode`` low outside test.
 

@@ -98,9 +98,12 @@ that sign-off does not run were run by hand (KLayout, batch mode):
   ``doc/integration.rst``. The block carries no fill by design.
 - ``antenna.drc`` changed so that a diode or driver counts only from the
   layer at which it joins the gate's net (10 minutes): two nets over the
-  ratio of 200, a gate inside line bank ``u_bank_a3`` beside its ``A_CLK``
-  and ``A_MEN`` pins at 243.8 and the data input of ``u_xtalk.gain_q[8]`` at
-  200.8. The kit's deck as
+  ratio of 200: ``A_ADDR[0]`` of line bank ``u_bank_a3`` (net ``net14314``)
+  at 243.8, whose 193 um of Metal4 on the pin side reach the driver only
+  through a 1.4 um Metal5 jog, and the data input of ``u_xtalk.gain_q[8]``
+  at 200.8. The net of the first was found by probing the gate that the
+  deck marked, with KLayout's netlist extraction up to Metal4, and reading
+  its route in ``final.def``. The kit's deck as
   sign-off runs it passes both. The same changed deck on the kit's
   512x64 SRAM alone flags nothing.
 
