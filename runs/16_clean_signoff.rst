@@ -103,7 +103,10 @@ that sign-off does not run were run by hand (KLayout, batch mode):
   through a 1.4 um Metal5 jog, and the data input of ``u_xtalk.gain_q[8]``
   at 200.8. The net of the first was found by probing the gate that the
   deck marked, with KLayout's netlist extraction up to Metal4, and reading
-  its route in ``final.def``. The kit's deck as
+  its route in ``final.def``. ``check_antennas -net net14314`` in
+  OpenROAD on ``final.odb`` reads its cumulative Metal4 ratio as 198.23
+  against 200, so the flow's antenna rounds after detailed routing, which
+  start only on nets over the limit, did not touch it. The kit's deck as
   sign-off runs it passes both. The same changed deck on the kit's
   512x64 SRAM alone flags nothing.
 
