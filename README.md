@@ -33,7 +33,7 @@ Figures come from the clean sign-off run of `17ec23e` (`runs/16_clean_signoff.rs
 | hold, every corner | met | +0.070 / +0.040 / +0.022 ns slow / typical / fast (func), +0.048 ns worst in shift | +0.072 / +0.042 / +0.022 ns (func_eco), +0.048 ns in shift | `slack` |
 | pixel output budget | 3.8 ns base, 4.6 ns ECO | +2.977 ns at the south pins | +1.976 ns at the east pins | `slack` |
 | pixel input budget | 3.8 ns base, 4.4 ns ECO | +2.731 ns | +2.133 ns | `slack` |
-| outline | 5:1 from 53%, at most 4,133,080 um2 | 4,536.96 x 910.98 um (4,133,079.8 um2), 55.6% routed | unchanged | `size`, `scripts/check_floorplan.tcl` |
+| outline | 5:1 from 53%, at most 4,133,080 um2 | 4,536.96 x 910.98 um (4,133,079.8 um2), 55.7% routed | unchanged | `size`, `scripts/check_floorplan.tcl` |
 | clock insertion delay | at most 3.0 ns | 2.557 / 1.630 / 1.160 ns slow / typical / fast | 2.557 / 1.624 / 1.159 ns | `scripts/clock_report.tcl` |
 | clock skew | at most 0.6 ns | 0.387 / 0.192 / 0.131 ns | 0.394 / 0.191 / 0.133 ns | `scripts/clock_report.tcl` |
 | static drop per rail | 3% | VDD 0.05%, VSS 0.06% (block's own grid) | same | `ir` |
