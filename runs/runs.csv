@@ -19,3 +19,4 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 14_release_run.rst,both revisions from one clean build and sign-off (base SIGNOFF PASS; ECO routing and drc),sign-off,22792,31941,0.301,0.546,0.000,0.022,0,0,4536.96 x 910.98,55.6
 15_eco_routing.rst,ECO with the held clock nets replaced by obstructions while routing,sign-off,22792,32047,0.301,,0.000,0.022,,0,4536.96 x 910.98,55.7
 16_clean_signoff.rst,one clean make signoff of 17ec23e (both revisions SIGNOFF PASS),sign-off,22792,31941,0.301,0.546,0.000,0.022,0,0,4536.96 x 910.98,55.7
+17_antenna_margin.rst,repair_antennas -ratio_margin 10 after the antenna rounds (no diode inserted; not adopted),final,22792,31941,,0.546,0.000,0.032,0,,4536.96 x 910.98,

@@ -42,7 +42,7 @@ Figures come from the clean sign-off run of `17ec23e` (`runs/16_clean_signoff.rs
 | slew, capacitance, fanout | within limits | pass | pass | `electrical` |
 | scan shift, reset, floorplan rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
-Weaknesses that stand: three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` gives for each the reasoning, from the RTL, that no input sequence at the ports tells it from the design; the sign-off command's proof did not decide them and no other proof was run, so they stay listed. The two other survivors of release 1.0 now fail bench runs (case `rm_origin`, and a direct reset pulse in scan mode). The sign-off decks do not check density: the kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (Metal5 11.5% against 35%, table in `doc/integration.rst`) and none over a maximum, so the top must fill over the block. The kit's antenna deck, changed to count a diode or driver only from the layer where it joins, flags two nets inside the block on the same GDS (`A_ADDR[0]` of line bank `u_bank_a3`, whose 193 um of Metal4 on the pin side reach the driver only through a Metal5 jog, at a ratio of 243.8 against 200, and an input of `u_xtalk.gain_q[8]` at 200.8), which the deck that sign-off runs passes; neither is repaired. OpenROAD's own check, from the kit's LEF antenna data, reads the first at 198.2 of 200, so the flow's repair after detailed routing, which acts only on nets over the limit, left it; repairing every net within a margin of the limit after detailed routing would reach it, and was not tried. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
+Weaknesses that stand: three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` gives for each the reasoning, from the RTL, that no input sequence at the ports tells it from the design; the sign-off command's proof did not decide them and no other proof was run, so they stay listed. The two other survivors of release 1.0 now fail bench runs (case `rm_origin`, and a direct reset pulse in scan mode). The sign-off decks do not check density: the kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (Metal5 11.5% against 35%, table in `doc/integration.rst`) and none over a maximum, so the top must fill over the block. The kit's antenna deck, changed to count a diode or driver only from the layer where it joins, flags two nets inside the block on the same GDS (`A_ADDR[0]` of line bank `u_bank_a3`, whose 193 um of Metal4 on the pin side reach the driver only through a Metal5 jog, at a ratio of 243.8 against 200, and an input of `u_xtalk.gain_q[8]` at 200.8), which the deck that sign-off runs passes; neither is repaired. OpenROAD's own check, from the kit's LEF antenna data, reads the first at 198.2 of 200, so the flow's repair after detailed routing, which acts only on nets over the limit, left it; a trial of `repair_antennas -ratio_margin 10` after those rounds inserted no diode (`runs/17_antenna_margin.rst`), so a fix needs a diode chosen from the flow's own reading of each net's ratio, or a route without the jog. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
 
 
 ## Tools
