@@ -7,7 +7,7 @@ against 200, a net that OpenROAD's ``check_antennas`` reads at 198.23, just
 under its limit, so the flow's three antenna rounds after detailed routing
 leave it alone.
 
-Trial: a scratch clone of ``7654547`` with a copy of the build folder of
+Trial: a scratch clone of ``7a7d40c`` with a copy of the build folder of
 that run, and one change to ``flow/stages/detail_route.tcl``: after the
 three rounds, ``repair_antennas $diode_cell -iterations 1 -ratio_margin 10``
 and another ``detailed_route``. ``make final`` reran the routing and final
