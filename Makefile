@@ -18,7 +18,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 OPENROAD := openroad -no_init -exit
-FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/flow.tcl
+FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/lib/rc.tcl
 CONSTRAINTS := $(foreach mode,common func shift,constraints/$(BLOCK).$(mode).sdc) /opt/signoff/sdc.tcl
 
 .PHONY: synth floorplan place scan cts route gds final signoff signoff-base check-floorplan-final check-clock-final check-scan-final check-reset-final ci-flow check-floorplan check-floorplan-bad FORCE
@@ -59,7 +59,7 @@ endef
 $(eval $(call openroad_stage,2_scan,scan,$(BUILD_DIR)/synth.v,))
 $(eval $(call openroad_stage,3_floorplan,floorplan,$(BUILD_DIR)/2_scan.odb,$(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl))
 $(eval $(call openroad_stage,4_pdn,pdn,$(BUILD_DIR)/3_floorplan.odb,$(BLOCK_DIR)/pdn.tcl))
-$(eval $(call openroad_stage,5_global_place,global_place,$(BUILD_DIR)/4_pdn.odb,$(BLOCK_DIR)/capture.tcl $(BLOCK_DIR)/outputs.tcl $(CONSTRAINTS)))
+$(eval $(call openroad_stage,5_global_place,global_place,$(BUILD_DIR)/4_pdn.odb,$(BLOCK_DIR)/capture.tcl $(BLOCK_DIR)/outputs.tcl $(BLOCK_DIR)/spares.tcl $(CONSTRAINTS)))
 $(eval $(call openroad_stage,6_resize,resize,$(BUILD_DIR)/5_global_place.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,7_detail_place,detail_place,$(BUILD_DIR)/6_resize.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,8_stitch,stitch,$(BUILD_DIR)/7_detail_place.odb,$(BLOCK_DIR)/chains.tcl $(CONSTRAINTS)))

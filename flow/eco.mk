@@ -4,7 +4,7 @@
 ECO_DIR := build/$(BLOCK)_eco
 ECO_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco
 ECO_CHECKS ?= check-clock-eco check-scan-eco check-reset-eco
-ECO_INPUTS = $(ECO_DIR)/base.odb $(ECO_DIR)/base.spef $(FLOW_COMMON) $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/stages/eco_edit.tcl \
+ECO_INPUTS = $(ECO_DIR)/base.odb $(ECO_DIR)/base.slow.spef $(ECO_DIR)/base.fast.spef $(FLOW_COMMON) $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/stages/eco_edit.tcl \
   $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS) constraints/$(BLOCK).func_eco.sdc
 
 .PHONY: eco signoff-eco $(ECO_CHECKS)
@@ -15,12 +15,12 @@ $(ECO_DIR)/base.odb: $(BUILD_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
 	cp $< $@
 
-# the base's extraction, written by its final stage with the database
-$(ECO_DIR)/base.spef: $(BUILD_DIR)/final.odb
+# the base's extraction at each corner, written by its final stage with the database
+$(ECO_DIR)/base.%.spef: $(BUILD_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
-	cp $(BUILD_DIR)/final.spef $@
+	cp $(BUILD_DIR)/final.$*.spef $@
 
-$(ECO_DIR)/stamps/final.in: $(ECO_DIR)/base.odb $(ECO_DIR)/base.spef FORCE
+$(ECO_DIR)/stamps/final.in: $(ECO_DIR)/base.odb $(ECO_DIR)/base.slow.spef $(ECO_DIR)/base.fast.spef FORCE
 	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
 	@sha256sum $(ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

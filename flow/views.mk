@@ -7,15 +7,11 @@ VIEWS_ECO_DIR ?= $(or $(ECO_DIR),build/$(BLOCK)_eco)
 VIEWS_BASE_MODES ?= func shift
 VIEWS_ECO_MODES ?= func_eco shift
 
-# Parasitics come from the platform's extraction rules, as in the final
-# stage, which describe the nominal corner only. Resistance, coupling and
-# ground capacitance are scaled for the slow and fast corners by the median
-# ratios of the kit's own max and min OpenRCX rules to its nominal rules.
+# Parasitics are extracted as in the final stage, with the RC that sign-off
+# times at each corner (flow/lib/rc.tcl): the platform's rules, the LEF's
+# cut resistances, and capacitance scaled by 1.12 at slow and 0.88 at fast.
 VIEW_CORNERS := slow typ fast
 VIEW_RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEW_RC_slow := 1.17 1.10 1.16
-VIEW_RC_typ := 1.0 1.0 1.0
-VIEW_RC_fast := 0.83 0.90 0.85
 
 .PHONY: views views-base views-eco views-check-bad
 
@@ -75,11 +71,11 @@ endef
 # revision name, build folder, corner
 define view_corner_rules
 $(2)/views/work/stamps/spef.$(3).in: $(2)/views/work/stamps/db.in FORCE
-	$$(call view_hash,$$< $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/stages/views_spef.tcl $(VIEW_RC_RULES),$(VIEW_RC_$(3)))
+	$$(call view_hash,$$< $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/rc.tcl $(FLOW_DIR)/stages/views_spef.tcl $(VIEW_RC_RULES),$(3))
 
 $(2)/views/$(BLOCK).$(3).spef: $(2)/views/work/stamps/spef.$(3).in
 	@mkdir -p $(2)/views/work/logs
-	VIEW_DB=$(2)/final.odb VIEW_CORNER=$(3) VIEW_RC_SCALE="$(VIEW_RC_$(3))" VIEW_OUT=$$@ \
+	VIEW_DB=$(2)/final.odb VIEW_CORNER=$(3) VIEW_OUT=$$@ \
 	  $(OPENROAD) $(FLOW_DIR)/stages/views_spef.tcl 2>&1 \
 	  | tee $(2)/views/work/logs/spef.$(3).log | { grep -E "^\[ERROR|^Error" || true; }
 

@@ -1,4 +1,5 @@
 source flow/izola_rms/setup.tcl
+source flow/lib/rc.tcl
 
 set max_insertion 3.0
 set max_skew 0.6
@@ -74,6 +75,7 @@ define_corners $corner
 foreach lib $libs($corner) { read_liberty -corner $corner $lib }
 read_sdc constraints/$design.func.sdc
 source $platform_dir/setRC.tcl
+rc_estimates [list $corner]
 
 # A case under tests/cases/clock_report_bad edits the design here.
 if {[info exists ::env(CLOCK_EDIT)]} { source $::env(CLOCK_EDIT) }
@@ -89,11 +91,10 @@ foreach port {pix_clk cfg_clk} {
   if {[[$block findNet $port] getWire] ne "NULL"} { set routed 1 }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $work_dir/${run_name}_$corner.spef
-  read_spef $work_dir/${run_name}_$corner.spef
-  set parasitics "extracted with the kit's RC rules"
+  # sign-off's RC at this corner (flow/lib/rc.tcl)
+  rc_extract $work_dir/$run_name [list $corner]
+  read_spef $work_dir/$run_name.$corner.spef
+  set parasitics "extracted with sign-off's RC at this corner (capacitance x[dict get $rc_cap_scale $corner])"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

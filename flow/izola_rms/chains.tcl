@@ -28,6 +28,8 @@ proc center {inst} {
 set domains {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  # Spare flops stay out of the chains (their scan pins are tied).
+  if {[string match spare_* [$inst getName]]} continue
   set clock [clock_port [$inst findITerm CLK]]
   if {$clock ni {pix_clk cfg_clk}} {
     error "chains: [$inst getName] is clocked from '$clock'"

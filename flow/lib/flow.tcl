@@ -3,6 +3,7 @@ set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $threads
+source $::env(FLOW_DIR)/lib/rc.tcl
 
 proc read_libraries {corners} {
   define_corners {*}$corners
@@ -35,6 +36,7 @@ proc load_stage {name {corners {slow fast}}} {
   read_libraries $corners
   read_constraints
   source $::platform_dir/setRC.tcl
+  rc_estimates $corners
 }
 
 proc save_stage {name} {

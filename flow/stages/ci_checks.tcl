@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/lib/flow.tcl
 read_db $build_dir/7_detail_place.odb
 read_libraries {slow fast}
 source $platform_dir/setRC.tcl
+rc_estimates {slow fast}
 set failures 0
 
 # constraints, as sign-off reads them in this mode

@@ -5,13 +5,14 @@ read_db $build_dir/base.odb
 set block [ord::get_db_block]
 read_libraries {slow fast}
 source $platform_dir/setRC.tcl
+rc_estimates {slow fast}
 source $::env(BLOCK_DIR)/route.tcl
 
 # base clock
 # The base's own extraction is read, so that the ECO's clock arrivals can be
 # set beside figures of the same kind. Extracting here would rewrite the
 # routed wires, which the detailed router then rejects (DRT-1010).
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/base.spef }
+rc_read $build_dir/base {slow fast}
 
 # The ECO repairs nothing, so scan is held as sign-off holds it.
 set ::clock_tree_built 1
@@ -196,10 +197,8 @@ write_verilog -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13
 set final_wires [clock_wires]
 
 # extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+rc_extract $build_dir/final
+rc_read $build_dir/final {slow fast}
 report_stage eco.final slow
 report_stage eco.final.fast fast
 report_checks -to [get_ports pix_out*] -path_delay max -format end -group_path_count 40 -endpoint_path_count 1 -digits 3 \

@@ -12,10 +12,9 @@ write_def $build_dir/final.def
 write_verilog -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8] $build_dir/final.v
 
 # extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+# One SPEF a corner, with the RC that sign-off times there (flow/lib/rc.tcl).
+rc_extract $build_dir/final
+rc_read $build_dir/final {slow fast}
 report_stage 12_final slow
 report_stage 12_final.fast fast
 report_clock_sinks 12_final

@@ -9,6 +9,7 @@ global_placement -timing_driven -density $place_density
 source $::env(BLOCK_DIR)/capture.tcl
 source $::env(BLOCK_DIR)/outputs.tcl
 keep_with_loads
+source $::env(BLOCK_DIR)/spares.tcl
 
 save_stage 5_global_place
 report_stage 5_global_place

@@ -94,6 +94,55 @@ foreach inst [$block getInsts] {
 }
 puts "route: $pin_buffers macro inputs get a buffer beside the pin"
 
+# macro address and control diodes
+# A bank's address and enables are long nets shared by a bank pair across
+# the channel. The kit's layer-by-layer antenna reading ('signoff help
+# closing') counts a driver only from the layer where it joins, and it put
+# A_ADDR[0] of one bank at 243.8 against 200 where the gate's Metal4 run
+# reached the driver through a short Metal5 jog, which OpenROAD's checker
+# does not see (runs/16, runs/17). So each of these pins that logic drives
+# gets a diode beside it, whatever the route. A pin behind its own pin
+# buffer has a short net and gets none. A diode beside a line bank joins
+# that bank's capture band, which keeps other cells out.
+set db [ord::get_db]
+set diode_master [$db findMaster $diode_cell]
+set macro_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set group NULL
+  if {[regexp {u_bank_([ab])(\d)\.u_macro$} [$inst getName] -> half slot]} {
+    set group [$block findGroup capture_$half$slot]
+    if {$group eq "NULL"} { error "route: no capture band for [$inst getName]" }
+  }
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^A_(ADDR\[\d+\]|MEN|WEN|REN)$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [[$other getInst] getMaster] }
+    }
+    if {$driver eq "NULL" || [regexp {^sg13g2_tie} [$driver getName]]} continue
+    if {[llength [$net getITerms]] == 2 && [regexp {^sg13g2_buf_} [$driver getName]]} {
+      set buffer_name ""
+      foreach other [$net getITerms] { if {[$other isOutputSignal]} { set buffer_name [[$other getInst] getName] } }
+      if {[string match macro_pin_buffer_* $buffer_name]} continue
+    }
+    set pin [$iterm getBBox]
+    set y [expr {[$pin yMin] < $middle ? [$pin yMin] - [um 6.0] : [$pin yMax] + [um 6.0] - [$diode_master getHeight]}]
+    set diode [odb::dbInst_create $block $diode_master macro_diode_$macro_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$pin xMin] $y
+    $diode setPlacementStatus PLACED
+    if {$group ne "NULL"} { $group addInst $diode }
+    incr macro_diodes
+  }
+}
+global_connect
+puts "route: $macro_diodes macro address and control pins get a diode beside the pin"
+
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 keep_with_loads

@@ -1,17 +1,18 @@
 source $::env(BLOCK_DIR)/setup.tcl
 set_thread_count $threads
+source $::env(FLOW_DIR)/lib/rc.tcl
 
 read_db $::env(VIEW_DB)
 
-# The platform's rules hold the nominal corner only, so the slow and fast
-# corners scale what they extract.
-define_process_corner -ext_model_index 0 $::env(VIEW_CORNER)
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-lassign $::env(VIEW_RC_SCALE) resistance coupling ground
-adjust_rc -res_factor $resistance -cc_factor $coupling -gndc_factor $ground
-write_spef $::env(VIEW_OUT)
+# The view's corner with the RC that sign-off times there: the kit's rules,
+# the LEF's cut resistances and the corner's capacitance scale
+# (flow/lib/rc.tcl). The file is named prefix.corner.spef.
+set out $::env(VIEW_OUT)
+set corner $::env(VIEW_CORNER)
+if {![string match *.$corner.spef $out]} { error "views: $out is not named for corner $corner" }
+rc_extract [string range $out 0 end-[string length .$corner.spef]] [list $corner]
 
 # An unrouted database extracts nothing and leaves no file, with a warning only.
-if {![file exists $::env(VIEW_OUT)] || [file size $::env(VIEW_OUT)] == 0} {
-  error "views: no parasitics written to $::env(VIEW_OUT)"
+if {![file exists $out] || [file size $out] == 0} {
+  error "views: no parasitics written to $out"
 }
