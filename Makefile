@@ -151,9 +151,21 @@ check-floorplan-bad: $(BUILD_DIR)/7_detail_place.odb
 
 # Continuous integration: each step runs even when an earlier one failed,
 # and the last line counts them.
-CI_STEPS := ci-function ci-model ci-flow check-floorplan-bad ci-early
+CI_STEPS := ci-function ci-model ci-flow check-floorplan-bad ci-early check-mutant-walk
 
 .PHONY: ci $(CI_STEPS)
+
+# The walk must pass on the RTL and fail on each committed bad case.
+check-mutant-walk:
+	scripts/mutant_walk
+	@mkdir -p build/checks
+	for case in tests/cases/mutant_walk_bad/*.py; do \
+	  echo "$$case"; \
+	  if scripts/mutant_walk $$case > build/checks/mutant_walk_bad.log 2>&1; then \
+	    echo "the walk passed a bad case"; exit 1; \
+	  fi; \
+	  grep -E "^FAIL" build/checks/mutant_walk_bad.log; \
+	done
 
 ci:
 	@pass=0; fail=0; \

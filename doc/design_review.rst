@@ -46,7 +46,7 @@ The block plan was read against the requirements before design work started, by 
      - Early SRAM clocks of 0.4 ns plus 0.27 ns of gated-branch imbalance give 0.67 ns of skew, over the 0.6 ns limit.
      - serious
      - No deliberate SRAM clock offset. SRAM clock pins are balanced with their capture registers, and the macros' input hold is met with delay cells. Skew is split into 0.35 ns of spread, 0.1 ns of matching between the clocks and 0.15 ns of reserve.
-     - ``scripts/clock_report.tcl`` over every sink of both clocks at every corner. On the routed, extracted database of ``runs/10_first_full_pass.rst`` the skew is 0.613 ns at the slow corner (open, 13 ps over), 0.428 ns typical and 0.369 ns fast
+     - ``scripts/clock_report.tcl`` over every sink of both clocks at every corner. On the routed, extracted database of ``runs/10_first_full_pass.rst`` the skew is 0.613 ns at the slow corner (13 ps over), 0.428 ns typical and 0.369 ns fast. The script passed in ``runs/16_clean_signoff.rst`` with 0.387 ns at the slow corner on the base revision and 0.394 ns on the ECO revision
    * - R8
      - With the gain macros at the west end of the bank rows, the rows are 4,522 um long in a core about 4,547 um wide, and a 0.50 mm2 netlist makes slot 4 overhang the core by 6 um.
      - serious
@@ -56,7 +56,7 @@ The block plan was read against the requirements before design work started, by 
      - Buffers every 200 um over about 4.7 mm from the west-edge pin give about 3.05 ns of trunk and 3.8 ns of insertion delay at the slow corner.
      - serious
      - A placed ``sg13g2_buf_16`` trunk on Metal5 at double width and spacing about every 500 um, with the tree builder below its taps only, for about 2.6 ns in all.
-     - ``scripts/clock_report.tcl`` at every corner. On the routed, extracted database of ``runs/10_first_full_pass.rst`` the insertion delay is 2.766 ns at the slow corner, 1.852 ns typical and 1.337 ns fast
+     - ``scripts/clock_report.tcl`` at every corner. On the routed, extracted database of ``runs/10_first_full_pass.rst`` the insertion delay is 2.766 ns at the slow corner, 1.852 ns typical and 1.337 ns fast. The script passed in ``runs/16_clean_signoff.rst`` with 2.557 ns at the slow corner on both revisions
    * - R10
      - About 2,300 tie cells, 800 macro hold buffers, 700 clock buffers and 200 port buffers appear only in the flow, so 32,000 synthesized cells place as about 36,000.
      - serious
@@ -121,7 +121,7 @@ The ECO revision's plan (the specification's output register places and its ECO 
      - Each register drives the first 500 um itself. An X1 flop at about 1.8 ns/mm would take about 0.9 ns there and give the first repeater a 2.5 to 3 ns transition (estimate), over the slew limit.
      - none
      - No change to the edits. The base revision's repair left every output register an ``sg13g2_sdfrbpq_2``. In the routed ECO revision the first repeater sees at most 0.351 ns of slew at the slow corner (limit 2.5 ns), and clock to first repeater takes 0.52 ns on ``pix_out_data[29]``.
-     - ``func_eco`` timing of the routed ECO revision, extracted; sign-off check ``electrical`` (not yet run on the ECO revision)
+     - ``func_eco`` timing of the routed ECO revision, extracted; sign-off check ``electrical`` on the ECO revision, passed in ``runs/16_clean_signoff.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed``) and before that in ``runs/15_eco_routing.rst``
    * - E6
      - The disturbed count left out removed cells and any diodes that antenna repair adds, and gave no bound on them.
      - minor
@@ -136,7 +136,7 @@ The ECO revision's plan (the specification's output register places and its ECO 
      - An output register's net may also feed the next flop's scan input. If the repeaters took every load of that net, the scan chain would pass through 2.6 mm of repeaters and the port buffer.
      - note
      - The script already moved only the port buffer's input behind the repeater chain. The specification now says so: the register's net keeps its other loads (the scan input of the next flop on every output in the routed base).
-     - every register net of the routed ECO revision holds the first repeater and one scan input; sign-off check ``equiv`` against the base revision's final netlist and ``scripts/scan_shift`` on the ECO netlist (not yet run)
+     - every register net of the routed ECO revision holds the first repeater and one scan input; sign-off check ``equiv`` against the base revision's final netlist and ``scripts/scan_shift`` on the ECO netlist, both passed in ``runs/16_clean_signoff.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed`` and ``PASS scan_shift: 8 chains, 4778 flops, lengths 186 to 656, every bit in place``)
    * - E9
      - The east-edge pin order is an assumption, since the top-level owner has not approved the next stepping's floorplan, and the plan gave no fallback for another order.
      - minor
@@ -146,7 +146,7 @@ The ECO revision's plan (the specification's output register places and its ECO 
      - The pins at y 395.22 um and up lie on a 0.42 um Metal3 grid, but the plan did not name the track definition that the flow uses.
      - note
      - The floorplan's ``make_tracks`` sets Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the die origin, and Metal3 is horizontal, so every pin centre lies on a track (395.22 um is track 941). Both documents now say so.
-     - ``flow/izola_rms/floorplan.tcl``; sign-off checks ``routing`` and ``lvs`` on the ECO revision (not yet run)
+     - ``flow/izola_rms/floorplan.tcl``; sign-off checks ``routing`` and ``lvs`` on the ECO revision, passed in ``runs/15_eco_routing.rst`` and ``runs/16_clean_signoff.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed``). In ``runs/14_release_run.rst`` ``lvs`` passed and ``routing`` failed on the nine Metal5 spaces of E7
    * - E11
      - The plan gave neither the channel's extent nor the bank halo, nor the routing demand at a cut east of slot 2, where the capture wires of slots 3 and 4 share the tracks.
      - note

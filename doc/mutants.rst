@@ -1,7 +1,7 @@
 Mutants that survive the bench
 ==============================
 
-The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and runs the bench on each. Release 1.0 left five survivors. Two of them now fail a bench run, and three remain. This page gives, for each, the run that catches it or the reasoning that no input sequence at the ports can tell it from the design. That reasoning was done by reading the RTL named below; the sign-off command's own proof did not decide these three within its time limit, and no other formal proof was run, so they stay listed as survivors.
+The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and runs the bench on each. Release 1.0 left five survivors. Two of them now fail a bench run, and three remain. This page gives, for each, the run that catches it or the reasoning that no input sequence at the ports can tell it from the design. That reasoning was done by reading the RTL named below, and for the blanking counter also by a walk of its states (``scripts/mutant_walk``). The sign-off command's own proof did not decide these three within its time limit, and no other formal proof was run, so they stay listed as survivors.
 
 Caught by new bench checks
 --------------------------
@@ -24,4 +24,21 @@ Not observable at the ports
    Capture register ``capture_b4_q`` then loads the bank b4 read data on every edge instead of only on a bank b landing. The macro's ``A_DOUT`` changes only on a read (``A_REN`` is low for writes), every read of bank b enables all five slots and sets ``landing_b_q``, and at the landing edge both versions load the same word; between reads ``A_DOUT`` holds it. After a reset ``latest_half_q`` is zero, so ``capture_b4_q`` is selected (``take_latest_b_q``, ``previous_q``) only after a bank b landing, which reloads it in both versions.
 
 ``u_frame_ctrl.blank_count_q``, bit 4 of the next value inverted (``rtl/izola_frame_ctrl.sv``, line 361)
-   Only bit 5 of the count (``blank_done``) is read. With bit 4 of every next value inverted, the mutant counts 16, 1, 18, 3, ... after a beat and reaches bit 5 in the same cycle as the design, 32 cycles after the last beat. A walk over every reachable pair of the two counters from the reset value of 32, for both values of ``in_valid_q`` in every cycle, found 34 pairs and the same ``blank_done`` in each. That walk was a throw-away script and is not part of the project.
+   The command names it "bit 4 of the value after 'blank_count_q <= '0;' inverted, in the logic of u_frame_ctrl.blank_count_q (Yosys's $mux, pin Y, bit 4 of 6)". In the netlist that the command mutates (``mutants/rtl.json`` in its output folder) that multiplexer gives zero when ``in_valid_q`` is high and otherwise the output of a second one, which gives the held count when ``blank_done`` is set and the count plus one when it is not. Its output is the register's D input in every clocked cycle, so the mutant inverts bit 4 of every next value, the held one included. The reset value of 32 is loaded asynchronously and is not changed. Only bit 5 of the count (``blank_done``) is read. After a beat the mutant counts 16, 1, 18, 3, ... and reaches bit 5 in the same cycle as the design, 32 cycles after the last beat. From then on it alternates between 48 and 32 while the design holds 32, and bit 5 stays set in both.
+
+   ``scripts/mutant_walk`` checks this from the repository root. It models lines 359 to 363 (the register), line 125 (``blank_done``) and line 100 (the declaration), and fails when those lines differ from the model or when any other line under ``rtl/`` uses ``blank_count_q``. It then visits every pair of design and mutant counts that can be reached from reset, with both values of ``in_valid_q`` in every cycle, and fails when ``blank_done`` differs in any of them. An asynchronous reset only returns a pair to the start. On the RTL of ``7b26375``::
+
+       $ scripts/mutant_walk
+       model of rtl/izola_frame_ctrl.sv, lines 100, 125, 359, 360, 361, 362, 363
+         32/32 32/48 0/16 1/1 2/18 3/3 4/20 5/5 6/22 7/7 8/24 9/9
+         10/26 11/11 12/28 13/13 14/30 15/15 16/0 17/17 18/2 19/19 20/4 21/21
+         22/6 23/23 24/8 25/25 26/10 27/27 28/12 29/29 30/14 31/31
+       PASS mutant_walk: 34 pairs (design/mutant) reached, blank_done equal in each
+
+   The bad case ``tests/cases/mutant_walk_bad/constant_only.py`` inverts bit 4 of the constant ``'0`` alone, so the count restarts at 16 after a beat and ``blank_done`` rises 16 cycles early. The walk fails on it::
+
+       $ scripts/mutant_walk tests/cases/mutant_walk_bad/constant_only.py
+       ...
+       FAIL mutant_walk: 16 of 33 pairs differ in blank_done, first 16/32, reached from reset by in_valid_q = 10000000000000000
+
+   The mutant's form was read from a run of ``signoff run signoff/izola_rms.toml --only design,bench,mutants`` on a clone of ``7b26375``, which caught 27 of 30 over all modules and 20 of 20 in control logic and left the same three survivors. The walk covers the counter as modelled from the RTL text, not the mutated netlist itself.

@@ -12,7 +12,14 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-Both revisions are **signed off**. **Release 1.1 is commit `f8ed0fd`** (tag `v1.1`): `make signoff SIGNOFF_FLAGS=--release` there gave `SIGNOFF PASS izola_rms: 30 passed` and `SIGNOFF PASS izola_rms_eco: 31 passed`, with every own check passing on both. It adds to release 1.0 (`7281b33`, tag `v1.0`) two bench checks that catch mutants which survived release 1.0, and no change to the RTL, constraints or flow. CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `c8137e0` (5 passed, 0 failed, 8 minutes).
+Both revisions are **signed off**. Each release is named by its commit.
+
+| release | commit | date | what changed | verdicts with `--release` |
+|---|---|---|---|---|
+| 1.0 | `7281b33` | 2026-12-20 | first release, with both revisions signed off (the base in `runs/14_release_run.rst`, the ECO revision after its routing fix in `runs/15_eco_routing.rst`) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
+| 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
+
+The project's own checks passed on both revisions in the runs behind each release. CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `7281b33` (5 passed, 0 failed) and at `c8137e0`, the commit that names release 1.1 (5 passed, 0 failed, 8 minutes).
 
 One clean `make signoff SIGNOFF_FLAGS=--record` of commit `17ec23e`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing (`runs/16_clean_signoff.rst`, 1 hour 46 minutes). Its figures equal those already in `runs/signoff.csv` from the runs before release 1.0 (`runs/14_release_run.rst`, `runs/15_eco_routing.rst`), and `signoff/pending` is empty. The `--release` runs of release 1.1 were made in the same build after it, at `f8ed0fd`, where no stage input had changed.
 
