@@ -30,7 +30,7 @@ scan: $(BUILD_DIR)/8_stitch.odb
 cts: $(BUILD_DIR)/9_cts.odb
 route: $(BUILD_DIR)/11_route.odb
 gds: $(BUILD_DIR)/final.gds
-final: $(BUILD_DIR)/final.gds doc/layout.png doc/congestion.png
+final: $(BUILD_DIR)/final.gds doc/layout.png doc/congestion.png doc/spares.rst
 
 # Stages rerun when the content of their inputs changes, not their dates.
 # A stamp holds the inputs' hashes and is rewritten only when they differ.
@@ -87,6 +87,10 @@ doc/layout.png: $(BUILD_DIR)/final.gds $(FLOW_DIR)/stages/picture.py
 
 doc/layout_eco.png: $(ECO_DIR)/final.gds $(FLOW_DIR)/stages/picture.py
 	klayout -zz -r $(FLOW_DIR)/stages/picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200
+
+# spare cells of the routed base, with their places
+doc/spares.rst: $(BUILD_DIR)/final.odb scripts/spares.tcl
+	SPARE_DB=$(BUILD_DIR)/final.odb SPARE_TABLE=$@ $(OPENROAD) scripts/spares.tcl > $(LOG_DIR)/spares.log 2>&1 || (tail -5 $(LOG_DIR)/spares.log; false)
 
 # congestion map of the global routes
 doc/congestion.png: $(BUILD_DIR)/10_global_route.odb $(FLOW_DIR)/stages/congestion.tcl $(FLOW_DIR)/stages/congestion.py
@@ -146,7 +150,7 @@ check-floorplan-bad: $(BUILD_DIR)/7_detail_place.odb
 	  if CHECK_EDIT=$$edit $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "the check passed a bad case"; exit 1; \
 	  fi; \
-	  grep -E "^FAIL|^FLOORPLAN" $(LOG_DIR)/check_floorplan_bad.log; \
+	  grep -E "^FAIL|^FLOORPLAN" $(LOG_DIR)/check_floorplan_bad.log || exit 1; \
 	done
 
 # Continuous integration: each step runs even when an earlier one failed,

@@ -44,7 +44,7 @@ Clock tree
 
     CLOCK_DB=build/izola_rms/9_cts.odb openroad -no_init -exit scripts/clock_report.tcl
 
-Each corner of ``flow/izola_rms/setup.tcl`` (slow 1.08 V 125 C, typical, fast 1.32 V -40 C, with the SRAM views of the kit) is timed in a session of its own, because a pin's arrival in OpenSTA is the worst over every corner loaded. A session reads the functional constraints, takes their derates off and propagates the clocks. When the clock nets are routed, parasitics are extracted with the kit's ``IHP_rcx_patterns.rules``, and before that they are estimated from placement.
+Each corner of ``flow/izola_rms/setup.tcl`` (slow 1.08 V 125 C, typical, fast 1.32 V -40 C, with the SRAM views of the kit) is timed in a session of its own, because a pin's arrival in OpenSTA is the worst over every corner loaded. A session reads the functional constraints, takes their derates off and propagates the clocks. When the clock nets are routed, parasitics are extracted with the RC that sign-off times at that corner (``flow/lib/rc.tcl``: the kit's ``IHP_rcx_patterns.rules``, the cut resistances of the technology LEF, and capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner), and before that they are estimated from placement with the same scales.
 
 The sinks are every register clock pin, every ``A_CLK`` of the twelve SRAM macros included (``all_registers -clock_pins``, 4,790 pins). Each is traced from ``pix_clk`` or ``cfg_clk`` through buffers, inverters, delay cells and the ``CLK`` pin of clock gates, so the registers behind a gate count and the gate does not. A sink below an odd number of inverters is timed on its falling arrival. The insertion delay is the latest arrival at any sink, and the skew is the latest minus the earliest arrival over both clocks together, because ``cfg_clk``'s tree is built to ``pix_clk``'s insertion delay. The check fails at any corner where:
 
@@ -84,7 +84,7 @@ Scan shift
 
     scripts/scan_shift build/izola_rms/scan_chains.txt build/izola_rms/final.v
 
-Before simulating, the report is held to the netlist. All 8 chains must be present, every entry must be a scan flop of the netlist (or a lockup latch, which adds no shift cycle), the orders of a chain must run from 0 without a gap, no flop of the netlist may be left off the chains, and a chain may change clocks only at a lockup latch.
+Before simulating, the report is held to the netlist. All 8 chains must be present, every entry must be a scan flop of the netlist (or a lockup latch, which adds no shift cycle), the orders of a chain must run from 0 without a gap, no flop of the netlist may be left off the chains, and a chain may change clocks only at a lockup latch. Spare flops (``spare_*``) are the exception. They must stand in no chain, and their count is printed.
 
 The testbench holds ``scan_mode`` and ``scan_en`` high and both resets released, and clocks both clock ports together at the 40 ns shift period. Each chain gets its own pseudo-random pattern of 2L + 16 bits, where L is the longest chain. The check passes when, for every chain of length n, each bit applied at ``scan_in[c]`` appears at ``scan_out[c]`` exactly n cycles later, over the whole run. In 24 cycles after the longest chain has filled, every flop must also hold the bit that its position in the report implies, which finds a report whose order is wrong. A failing chain is reported with the delay, if any, at which its output matches one of the inputs, and with its first flop out of place.
 
@@ -107,6 +107,10 @@ Bad inputs are under ``tests/cases/scan_shift_bad``. The report cases are applie
      - ``scripts/scan_shift REPORT NETLIST tests/cases/scan_shift_bad/broken_link.v``
      - FAIL, chain 0 matches no input and 650 flops are out of place from position 6
 
+   * - ``spare_in_chain``
+     - ``awk -f tests/cases/scan_shift_bad/spare_in_chain.awk REPORT > bad.txt``, then the check on ``bad.txt``
+     - FAIL, ``spare_00_dff_0`` stands in a chain (not yet run; result to be recorded with the first netlist that has spares)
+
 ``broken_link.v`` forces the scan input of ``u_pix_reset_sync.stage2_q`` (position 7). Icarus merges that port with the net of the flop before it, so the first flop out of place is at position 6.
 
 Last runs:
@@ -120,3 +124,22 @@ netlist of the flow's ``9_cts.odb``, its ``scan_chains.txt``  FAIL   chains 0 to
 ============================================================= ====== =====================================================================
 
 The scratch stitch was made in ``build/checks`` by location, seven ``pix_clk`` chains and one ``cfg_clk`` chain. In the flow's netlist the first flop out of place in each broken chain is one of the 450 registers that no clock reaches (see the clock tree above), so the chains break there.
+
+Floorplan, scan and spare rules
+-------------------------------
+
+``scripts/check_floorplan.tcl`` holds a placed or routed database to the floorplan of the specification: outline and margins, the macros' places and orientations, the output register column, and the scan chains, each traced from ``scan_in`` to ``scan_out``::
+
+    CHECK_DB=build/izola_rms/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+It also holds the spare cells to their plan (specification, Spare cells). Every standard cell that is no spare and no filler must lie within 250 um of a cluster centre (the mean of the cluster's cell centres), and a database without spares fails. Every spare flop must have its scan input, scan enable and clock on its own cluster's tie net, and every input of a free spare must be tied. A spare is free while its output reaches no other pin. Each rule prints one ``ok:`` or ``FAIL:`` line, and the last line is ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL``.
+
+``make check-floorplan-bad`` runs the check with each edit under ``tests/cases/floorplan_bad`` and fails unless every one gives a ``FAIL`` line. ``missing_cluster.tcl`` removes the cluster nearest the south-east corner and ``clocked_spare.tcl`` joins a spare flop's clock to ``pix_clk``.
+
+``scripts/spares.tcl`` lists the spares of a routed database and finds free ones for an ECO::
+
+    SPARE_DB=build/izola_rms/final.odb SPARE_TABLE=doc/spares.rst openroad -no_init -exit scripts/spares.tcl
+    SPARE_DB=build/izola_rms/final.odb SPARE_KIND=mux2 SPARE_NEAR='pix_out_data[0]' openroad -no_init -exit scripts/spares.tcl
+    SPARE_DB=build/izola_rms/final.odb SPARE_KIND=dff SPARE_NEAR=1000,300 SPARE_COUNT=5 openroad -no_init -exit scripts/spares.tcl
+
+The first writes ``doc/spares.rst`` (``make final`` does it too), and the others print the nearest free spares of a kind to a net's pins or to a point, with their distances.

@@ -84,7 +84,7 @@ chain  ports                             clock        scan flops
 7      ``scan_in[7]`` to ``scan_out[7]`` ``cfg_clk``  186
 ====== ================================= ============ ==========
 
-The chains hold all 4,778 flops and are the same in both revisions. The flow writes the chain and position of every flop to ``scan_chains.txt`` in the build folder of the base revision.
+The chains hold all 4,778 functional flops and are the same in both revisions. The spare flops, one in each spare-cell cluster, stand in no chain, because their clock, scan and reset pins are tied low (specification, Spare cells). The flow writes the chain and position of every flop to ``scan_chains.txt`` in the build folder of the base revision.
 
 Left to the top
 ---------------

@@ -271,6 +271,30 @@ Both reaches exceed the length of the block, so the budgets alone allow any plac
 
 The estimate leaves out the clock term, which is the output register's clock arrival less the reference register's, both late (5% derate) at the slow corner. In the routed base revision, extracted, the reference register is ``u_line_buffer.previous_q[86]``, at 2.453 ns at the slow corner and 1.040 ns at the fast corner, against mean arrivals of 2.338 and 1.093 ns. The output registers arrive between 0.173 ns before and 0.005 ns after it at the slow corner, so the term takes at most 0.005 ns of either margin. At the fast corner they arrive up to 0.075 ns before it, which comes off the outputs' hold slack.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare-cell clusters, so that a logic fix found after they are released needs only new metal masks. A late fix in this block is most often one of four kinds. A flag or a fill start needs one more qualifying term (``pix_in_valid``, the state, ``ENABLE``), which takes a NAND2 or NOR2 with an inverter, or an AND-OR term. A configuration field needs another bit of decode or another reset value, which takes an XOR2 or a MUX2 on the register's input. A datapath bit needs another select, such as an edge replacement or a rounding bit, which takes a MUX2. A counter or a marker needs one more cycle of delay, which takes one more flop. Each cluster holds one cell for each of these, with a buffer to drive an ECO wire across the channel:
+
+===================== ==================== ======= ============================================
+kind                  cell                 count   use
+===================== ==================== ======= ============================================
+``inv``               ``sg13g2_inv_2``     2       polarity, with NAND2 or NOR2 an AND or OR
+``nand2``             ``sg13g2_nand2_2``   1       gated enable
+``nor2``              ``sg13g2_nor2_2``    1       gated enable, active low
+``aoi21``             ``sg13g2_a21oi_2``   1       one more term of a set or clear condition
+``oai21``             ``sg13g2_o21ai_1``   1       the same, of the other polarity
+``mux2``              ``sg13g2_mux2_2``    1       datapath or field select
+``xor2``              ``sg13g2_xor2_1``    1       inverted bit, compare
+``buf``               ``sg13g2_buf_4``     1       ECO wire repeater
+``dff``               ``sg13g2_sdfrbpq_1`` 1       one more register, scan flop with reset
+``tie``               ``sg13g2_tielo``     4       inputs tied low, at most eight pins each
+===================== ==================== ======= ============================================
+
+A cluster is 14 cells. The clusters are placed after global placement, where the standard cells of the core have their places, and are legalized with them. The core is cut into 10 x 2 tiles, and every tile with at least 200 free standard cells gets a cluster at their median. More clusters are then added among the cells that are still further than 240 um from every cluster, until none is. A site in a macro, its halo or a region is moved just outside. About 34 clusters, or some 480 cells (1.5% of the placed cells), result. After legalization every standard cell of the block, the gain macros' west region, the AXI logic and the capture bands included, must have a cluster centre within 250 um, measured between cell centres.
+
+Every input is tied low through the cluster's own tie cells, and every output is left open. The logic cells, their tie cells and tie nets are ``dont_touch``. The flop's clock, reset, scan input and scan enable are tied low too, so it is no sink of the clock tree, takes no part in the scan chains and holds its reset. It is not ``dont_touch``, since the tree builder stops on a ``dont_touch`` flop. A fix that uses it joins its clock pin to the nearest leaf net of its clock and its reset to that domain's reset. Every spare cell is named ``spare_<cluster>_<kind>_<n>``. The ECO revision leaves every spare where it is.
+
 ECO revision
 ------------
 

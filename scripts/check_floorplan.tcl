@@ -264,6 +264,100 @@ foreach bterm [$block getBTerms] {
 }
 rule [expr {$top_metal2 == 0}] "$top_metal2 shapes on TopMetal2"
 
+# spare cells
+set spares {}
+set cluster_points {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster kind]} continue
+  lassign [box_of $inst] x0 y0 x1 y1
+  dict lappend cluster_points $cluster [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  lappend spares [list $inst $cluster $kind]
+}
+
+# cluster reach
+set spare_reach 250.0
+if {![llength $spares]} {
+  rule 0 "no spare cell in the database"
+} else {
+  set centers {}
+  dict for {cluster points} $cluster_points {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    lappend centers [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set farthest 0.0
+  set farthest_cell none
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match sg13g2_fill_* [$master getName]]} continue
+    if {[regexp {^spare_\d+_} [$inst getName]]} continue
+    lassign [box_of $inst] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set nearest 1e12
+    foreach center $centers {
+      lassign $center cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [format "%s at %.1f,%.1f" [$inst getName] $x $y]
+    }
+  }
+  rule [expr {$farthest <= $spare_reach}] \
+    [format "%d spare cells in %d clusters, farthest standard cell %s is %.1f um from a cluster center (at most %.0f)" \
+      [llength $spares] [llength $centers] $farthest_cell $farthest $spare_reach]
+}
+
+# spare ties
+# A pin counts as tied only on a net whose one driver is a tie cell of the
+# spare's own cluster, so that a flop clocked or stitched by an ECO shows.
+proc on_own_tie {iterm cluster} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { lappend drivers [[$other getInst] getName] }
+  }
+  expr {[llength $drivers] == 1 && [regexp "^${cluster}_tie_\\d+\$" [lindex $drivers 0]]}
+}
+set flops 0
+set scan_faults {}
+set clock_faults {}
+set free 0
+set input_faults {}
+foreach spare $spares {
+  lassign $spare inst cluster kind
+  if {$kind eq "tie"} continue
+  set name [$inst getName]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    incr flops
+    foreach pin {SCD SCE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && ![on_own_tie $iterm $cluster]} { lappend scan_faults $name/$pin }
+    }
+    if {![on_own_tie [$inst findITerm CLK] $cluster]} { lappend clock_faults $name/CLK }
+  }
+  set open 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} { set open 0 }
+  }
+  if {!$open} continue
+  incr free
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![on_own_tie $iterm $cluster]} { lappend input_faults $name/[[$iterm getMTerm] getName] }
+  }
+}
+if {[llength $spares]} {
+  rule [expr {![llength $scan_faults]}] \
+    "$flops spare flops with scan input and enable on their own tie nets[expr {[llength $scan_faults] ? ", not: [join [lrange $scan_faults 0 9] {, }]" : ""}]"
+  rule [expr {![llength $clock_faults]}] \
+    "$flops spare flops with the clock pin on their own tie net[expr {[llength $clock_faults] ? ", not: [join [lrange $clock_faults 0 9] {, }]" : ""}]"
+  rule [expr {![llength $input_faults]}] \
+    "$free free spares with every input on their own tie nets[expr {[llength $input_faults] ? ", not: [join [lrange $input_faults 0 9] {, }]" : ""}]"
+}
+
 # scan chains
 # A chain is followed from each scan_in port through buffers and lockup
 # latches to the next SCD pin, until it reaches a scan_out port.
@@ -315,8 +409,11 @@ proc chain_next {net} {
   }
   return {}
 }
+# Spare flops are left out, since their scan pins are tied before any chain
+# is stitched.
 set stitched 0
 foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_} [$inst getName]]} continue
   if {[is_scan_flop $inst] && [[$inst findITerm SCD] getNet] ne "NULL"} { incr stitched }
 }
 if {$stitched == 0} {

@@ -38,6 +38,16 @@ proc clock_wires {} {
 }
 set base_wires [clock_wires]
 
+# spare cells stay where the base put them
+proc spare_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]] }
+  }
+  return $places
+}
+set base_spares [spare_places]
+
 # edits
 set fillers_removed 0
 foreach inst [$block getInsts] {
@@ -177,6 +187,13 @@ dict for {net entry} $held_nets {
   $net setNonDefaultRule $rule
 }
 count_disturbed routed
+set moved_spares {}
+set spares [spare_places]
+dict for {name place} $base_spares {
+  if {![dict exists $spares $name] || [dict get $spares $name] ne $place} { lappend moved_spares $name }
+}
+puts "eco: spare cells [dict size $base_spares] before, [dict size $spares] after, moved or removed [llength $moved_spares]"
+if {[llength $moved_spares]} { error "eco: spare cells moved: [join [lrange $moved_spares 0 4] {, }]" }
 
 # Fillers are counted apart from the disturbed cells, because every one of
 # them is taken out and placed again around the new cells.
