@@ -132,15 +132,7 @@ constraints, scan shift                      ``izola_rms.shift.sdc``            
 
 The ECO revision has the same views under the same names in ``build/izola_rms_eco/views/``, built by ``views-eco``, except that its functional constraints are ``izola_rms.func_eco.sdc``.
 
-The corners are the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners of the kit, with the SRAM views at 125 C, 25 C and -55 C. The parasitics are extracted with the extraction rules of the OpenROAD platform, which the flow also uses for its final timing and which describe the nominal corner. The kit also ships minimum, nominal and maximum rules for LibreLane (``ihp-sg13g2.min``, ``.nom`` and ``.max``). These are not used directly, because they give about twice the wire capacitance of the platform rules, so the models would not agree with the timing of the flow. For the slow and fast corners the extracted resistance, coupling capacitance and ground capacitance are scaled instead by the median ratios of the maximum and minimum rules of the kit to its nominal rules.
-
-======== ============ ===================== ===================
-corner   resistance   coupling capacitance  ground capacitance
-======== ============ ===================== ===================
-slow     1.17         1.10                  1.16
-typical  1.0          1.0                   1.0
-fast     0.83         0.90                  0.85
-======== ============ ===================== ===================
+The corners are the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners of the kit, with the SRAM views at 125 C, 25 C and -55 C. The parasitics of each corner are those that sign-off times there. One extraction with the platform's OpenRCX rules, which describe the nominal corner, gives every cut layer the resistance of the technology LEF (20 ohms a cut from Via1 to Via4). The slow SPEF then scales every capacitance by 1.12 (maximum RC) and the fast SPEF by 0.88 (minimum RC), and resistance is not scaled. The flow uses the same extraction for its final timing and the same scales in its estimates before routing (``flow/lib/rc.tcl``).
 
 The constraints are those of the mode, read on the routed database with the slow and fast parasitics and written out again, so they contain numbers only and source no other file. Each port budget is written with the clock pin of the register nearest the mean clock arrival as its ``-reference_pin``, which holds at every corner. The clocks are propagated, and the 5% derates, the case analysis of the mode and the drivers and loads of the block sign-off are kept. The build reads each file back alone on the database and fails on a warning, or when the file written again differs.
 

@@ -16,6 +16,7 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set report [sta::redirect_string_end]
 set open_scan 0
+set tied_spares 0
 set problems {}
 foreach line [split $report \n] {
   set line [string trim $line]
@@ -25,13 +26,19 @@ foreach line [split $report \n] {
     incr open_scan
     continue
   }
+  # spare flops have their clock tied low by design
+  if {[llength $pin] == 1 && [string match spare_*/CLK [get_full_name $pin]]
+      && [string match spare_*_tie_net_* [get_full_name [get_nets -of_objects $pin]]]} {
+    incr tied_spares
+    continue
+  }
   lappend problems $line
 }
 if {[llength $problems]} {
   puts "ci: FAIL $mode check_setup:\n  [join [lrange $problems 0 20] "\n  "]"
   incr failures
 } else {
-  puts "ci: $mode check_setup clean ($open_scan open scan inputs)"
+  puts "ci: $mode check_setup clean ($open_scan open scan inputs, $tied_spares spare flop clocks tied)"
 }
 
 if {$mode ne "func"} {
