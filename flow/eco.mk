@@ -3,7 +3,7 @@
 # of its own, so the base revision stays as it was signed off.
 ECO_DIR := build/$(BLOCK)_eco
 ECO_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco
-ECO_CHECKS ?= check-clock-eco check-scan-eco check-reset-eco
+ECO_CHECKS ?= check-clock-frozen-eco check-clock-eco check-scan-eco check-reset-eco
 ECO_INPUTS = $(ECO_DIR)/base.odb $(ECO_DIR)/base.slow.spef $(ECO_DIR)/base.fast.spef $(FLOW_COMMON) $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/stages/eco_edit.tcl \
   $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS) constraints/$(BLOCK).func_eco.sdc
 
@@ -26,7 +26,7 @@ $(ECO_DIR)/stamps/final.in: $(ECO_DIR)/base.odb $(ECO_DIR)/base.slow.spef $(ECO_
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.in
-	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/stages/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^eco:|: worst setup|: both clocks|DRT-0199|Found .* net violations" || true; }
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(FLOW_DIR)/stages/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^eco:|^(PASS|FAIL) eco_clock|: worst setup|: both clocks|DRT-0199|Found .* net violations" || true; }
 
 # the same stream step as the base revision's
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
@@ -42,6 +42,11 @@ signoff-eco: eco
 	signoff run signoff/$(BLOCK)_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# the ECO stage's comparison of the clock with the base's
+check-clock-frozen-eco: $(ECO_DIR)/final.odb
+	grep -E "^(PASS|FAIL)" $(ECO_DIR)/reports/eco.clock_check.txt
+	grep -q "^PASS" $(ECO_DIR)/reports/eco.clock_check.txt
 
 check-clock-eco: $(ECO_DIR)/final.odb
 	CLOCK_DB=$(ECO_DIR)/final.odb $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(ECO_DIR)/logs/check_clock.log | { grep -E "^(PASS|FAIL)" || true; }

@@ -246,6 +246,7 @@ foreach stage {eco.base eco.final} {
   close $file
 }
 set faults {}
+set lines {}
 foreach corner {slow fast} {
   set figures {}
   foreach stage {eco.base eco.final} {
@@ -269,10 +270,25 @@ foreach corner {slow fast} {
       set sink [lindex $key 0]
     }
   }
-  puts [format "eco: clock %s, insertion %.3f ns (base %.3f), skew %.3f ns (base %.3f), largest sink shift %+.4f ns (%s)" \
+  set line [format "eco: clock %s, insertion %.3f ns (base %.3f), skew %.3f ns (base %.3f), largest sink shift %+.4f ns (%s)" \
     $corner $insertion $base_insertion $skew $base_skew $shift $sink]
+  puts $line
+  lappend lines $line
   if {abs($insertion - $base_insertion) > 0.010 || abs($skew - $base_skew) > 0.010} {
-    lappend faults $corner
+    lappend faults [format "%s insertion %+.1f ps, skew %+.1f ps" $corner \
+      [expr {1000 * ($insertion - $base_insertion)}] [expr {1000 * ($skew - $base_skew)}]]
   }
 }
-if {[llength $faults]} { error "eco: clock insertion or skew moved more than 10 ps at the [join $faults { and }] corner" }
+
+# The verdict goes to a file of its own, which the ECO's own checks read
+# (make check-clock-frozen-eco), so that a miss stops the sign-off verdict
+# but not the views and the command's other checks.
+if {[llength $faults]} {
+  lappend lines "FAIL eco_clock: insertion or skew moved more than 10 ps from the base: [join $faults {; }]"
+} else {
+  lappend lines "PASS eco_clock: insertion and skew within 10 ps of the base at both corners"
+}
+puts [lindex $lines end]
+set channel [open $report_dir/eco.clock_check.txt w]
+puts $channel [join $lines \n]
+close $channel
