@@ -54,7 +54,7 @@ The sinks are every register clock pin, every ``A_CLK`` of the twelve SRAM macro
 
 For each corner the script prints a table of sinks, earliest and latest arrival and skew for each clock and for both, and the latest and earliest sink. On the scratch tree below, its slow figures for ``pix_clk`` (4.197 to 4.816 ns) were the same as those of ``report_clock_latency`` in the same session.
 
-A file under ``tests/cases/clock_report_bad`` named in ``CLOCK_EDIT`` edits the design before timing. ``late_sram_clock.tcl`` puts three ``sg13g2_dlygate4sd3_1`` in front of the first line bank's ``A_CLK``. On the scratch tree that pin became the worst sink at 6.401 ns at the slow corner, 1.585 ns after the latest sink without the edit. The placed database ``build/izola_rms/7_detail_place.odb`` also failed at every corner, with ``no built tree, net pix_clk drives 2438 pins (23 nets over 8)``.
+Spare flops, whose clock pin is tied low on their cluster's tie net, are left out of the sinks and counted. A file under ``tests/cases/clock_report_bad`` named in ``CLOCK_EDIT`` edits the design before timing. ``spare_off_tie.tcl`` moves the clock pin of ``spare_00_dff_0`` off its tie net, and on the final base database of ``runs/19`` the check then fails at every corner with one register clock pin not reached from the clock ports. ``late_sram_clock.tcl`` puts three ``sg13g2_dlygate4sd3_1`` in front of the first line bank's ``A_CLK``. On the scratch tree that pin became the worst sink at 6.401 ns at the slow corner, 1.585 ns after the latest sink without the edit. The placed database ``build/izola_rms/7_detail_place.odb`` also failed at every corner, with ``no built tree, net pix_clk drives 2438 pins (23 nets over 8)``.
 
 Last runs:
 

@@ -154,7 +154,19 @@ foreach port {pix_clk cfg_clk} {
 # sinks
 # Every register clock pin counts, SRAM clock pins included. The pins behind
 # a clock gate are reached through it, so the gate itself is not a sink.
-set sinks [all_registers -clock_pins]
+# Spare flops have their clock pin tied low on their cluster's tie net, so
+# they are left out and counted; one joined to any other net stays a sink.
+set sinks {}
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[string match spare_* $name] && [llength $net] == 1 && [string match spare_*_tie_net_* [get_full_name $net]]} {
+    incr spare_flops
+    continue
+  }
+  lappend sinks $pin
+}
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
 foreach clock $clock_names {
   set arrivals($clock) {}
@@ -198,7 +210,7 @@ foreach clock [concat $clock_names both] {
   puts [format "%-9s %6d %9.3f %9.3f %9.3f" $clock [llength $list] $low $high [expr {$high - $low}]]
 }
 
-puts "tree: $clock_cells clock cells, [array size traced] pins reached from the clock ports, [llength $sinks] register clock pins"
+puts "tree: $clock_cells clock cells, [array size traced] pins reached from the clock ports, [llength $sinks] register clock pins, $spare_flops spare flops tied off"
 foreach name [lsort [array names traced]] {
   if {![info exists sink_names($name)]} { puts "note: the clock also reaches $name" }
 }
