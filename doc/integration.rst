@@ -44,14 +44,14 @@ rail      base revision, own drop              ECO revision, own drop
 Clocks
 ------
 
-``pix_clk`` (118 MHz) and ``cfg_clk`` (``pix_clk`` divided by two) must come from one source, with ``cfg_clk`` rising with every second ``pix_clk`` edge, because the block times the paths between them as synchronous with one ``pix_clk`` period. The top balances the clock pins of the block against both neighbours from the insertion delays below. The specification bounds the insertion delay at 3.0 ns and the skew at 0.6 ns at every corner. Each figure covers every register and SRAM clock pin of both clocks, midway between early and late arrival, as the clock report of the project gives it on the final database of each revision. The ECO does not touch the clock tree, so the two revisions must agree within the extraction. The figures come from ``scripts/clock_report.tcl`` on the signed-off final databases (``runs/14_release_run.rst``, ``runs/15_eco_routing.rst``); at the slow corner ``pix_clk`` spans 2.170 to 2.472 ns and ``cfg_clk`` 2.509 to 2.557 ns.
+``pix_clk`` (118 MHz) and ``cfg_clk`` (``pix_clk`` divided by two) must come from one source, with ``cfg_clk`` rising with every second ``pix_clk`` edge, because the block times the paths between them as synchronous with one ``pix_clk`` period. The top balances the clock pins of the block against both neighbours from the insertion delays below. The specification bounds the insertion delay at 3.0 ns and the skew at 0.6 ns at every corner. Each figure covers every register and SRAM clock pin of both clocks, midway between early and late arrival, as the clock report of the project gives it on the final database of each revision. The ECO does not touch the clock tree, so the two revisions must agree within the extraction. The figures come from ``scripts/clock_report.tcl`` on the final databases of ``runs/19_clean_signoff.rst``, with the parasitics that sign-off times at each corner (maximum RC at slow, minimum RC at fast); at the slow corner ``pix_clk`` spans 2.255 to 2.703 ns and ``cfg_clk`` 2.645 to 2.680 ns in the base revision.
 
 =========== ==================================== ====================================
 corner      base revision, insertion and skew    ECO revision, insertion and skew
 =========== ==================================== ====================================
-slow        2.557 ns, 0.387 ns                   2.557 ns, 0.394 ns
-typical     1.630 ns, 0.192 ns                   1.624 ns, 0.191 ns
-fast        1.160 ns, 0.131 ns                   1.159 ns, 0.133 ns
+slow        2.703 ns, 0.448 ns                   2.702 ns, 0.460 ns
+typical     1.725 ns, 0.276 ns                   1.724 ns, 0.283 ns
+fast        1.184 ns, 0.181 ns                   1.183 ns, 0.185 ns
 =========== ==================================== ====================================
 
 Port budgets

@@ -291,7 +291,7 @@ kind                  cell                 count   use
 ``tie``               ``sg13g2_tielo``     4       inputs tied low, at most eight pins each
 ===================== ==================== ======= ============================================
 
-A cluster is 14 cells. The clusters are placed after global placement, where the standard cells of the core have their places, and are legalized with them. The core is cut into 10 x 2 tiles, and every tile with at least 200 free standard cells gets a cluster at their median. More clusters are then added among the cells that are still further than 240 um from every cluster, until none is. A site in a macro, its halo or a region is moved just outside. About 34 clusters, or some 480 cells (1.5% of the placed cells), result. After legalization every standard cell of the block, the gain macros' west region, the AXI logic and the capture bands included, must have a cluster centre within 250 um, measured between cell centres.
+A cluster is 14 cells. The clusters are placed after global placement, where the standard cells of the core have their places, and are legalized with them. The core is cut into 10 x 2 tiles, and every tile with at least 200 free standard cells gets a cluster at their median. More clusters are then added among the cells that are still further than 240 um from every cluster, until none is. A site in a macro, its halo or a region is moved just outside. The routed base has 33 clusters, 462 cells or 1.4% of its placed cells. After legalization every standard cell of the block, the gain macros' west region, the AXI logic and the capture bands included, must have a cluster centre within 250 um, measured between cell centres.
 
 Every input is tied low through the cluster's own tie cells, and every output is left open. The logic cells, their tie cells and tie nets are ``dont_touch``. The flop's clock, reset, scan input and scan enable are tied low too, so it is no sink of the clock tree, takes no part in the scan chains and holds its reset. It is not ``dont_touch``, since the tree builder stops on a ``dont_touch`` flop. A fix that uses it joins its clock pin to the nearest leaf net of its clock and its reset to that domain's reset. Every spare cell is named ``spare_<cluster>_<kind>_<n>``. The ECO revision leaves every spare where it is.
 

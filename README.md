@@ -12,44 +12,53 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-Both revisions are **signed off**. Each release is named by its commit.
+The base revision is **signed off**. The ECO revision passes the sign-off command but misses one of the project's own checks, so it is **not signed off in full**: its clock skew at the slow corner moves 12 ps from the base's, where the specification allows 10 ps (`signoff/pending`, row `eco_clock`). Each release is named by its commit.
 
 | release | commit | date | what changed | verdicts with `--release` |
 |---|---|---|---|---|
 | 1.0 | `7281b33` | 2026-12-20 | first release, with both revisions signed off (the base in `runs/14_release_run.rst`, the ECO revision after its routing fix in `runs/15_eco_routing.rst`) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 
-The project's own checks passed on both revisions in the runs behind each release. CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `7281b33` (5 passed, 0 failed) and at `c8137e0`, the commit that names release 1.1 (5 passed, 0 failed, 8 minutes).
+Release 1.1 stays at its commit. The work after it puts into the base layers what a metal-only change could no longer mend: 33 spare-cell clusters (462 cells, every standard cell within 234.0 um of one, `doc/spares.rst`), timing and extraction in the flow with the RC that sign-off uses at each corner (`flow/lib/rc.tcl`), and a diode beside every bank address and enable pin. The RTL, outline and targets are unchanged.
 
-One clean `make signoff SIGNOFF_FLAGS=--record` of commit `17ec23e`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing (`runs/16_clean_signoff.rst`, 1 hour 46 minutes). Its figures equal those already in `runs/signoff.csv` from the runs before release 1.0 (`runs/14_release_run.rst`, `runs/15_eco_routing.rst`), and `signoff/pending` is empty. The `--release` runs of release 1.1 were made in the same build after it, at `f8ed0fd`, where no stage input had changed.
+One clean `make signoff SIGNOFF_FLAGS=--record` of commit `8c3a023`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed` (`runs/19_clean_signoff.rst`, 2 hours 23 minutes). Of its own checks, the floorplan and spare rules, scan shift and reset passed on both revisions. Clock insertion and skew failed on both through a fault of `scripts/clock_report.tcl`, which counted the spare flops' tied clock pins as unreached sinks; fixed at `8105d9e`, it passed on the same databases. The ECO's clock comparison failed as above. A first clean run of the same work (`runs/18_spares_rc_first_run.rst`) had stopped on that comparison before sign-off, which is why it is now an own check of its own.
+
+CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `c2343ce` (6 passed, 0 failed, 19 minutes).
 
 The base revision is the one the output packer's current floorplan selects. The ECO revision replaces it when the next stepping's floorplan, with the packer east of the block, is approved (`doc/integration.rst`).
 
-Figures come from the clean sign-off run of `17ec23e` (`runs/16_clean_signoff.rst`), whose figures are in `runs/signoff.csv`, unless another source is named.
+Figures come from the clean run of `8c3a023` (`runs/19_clean_signoff.rst`), whose figures are in `runs/signoff.csv`, unless another source is named. The flow's own timing now agrees with sign-off's to 0.0 ps on every worst slack and on the ten worst endpoints, and to 0.5 ps on the clock tree (`scripts/correlation.py`, table in `runs/19_clean_signoff.rst`).
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
 | pixel throughput | 3.0 pixels a cycle | 3.0 | 3.0 | bench run `test=workload` |
 | latency beyond the row delay | at most 18 cycles | 13 cycles | 13 cycles | bench run `test=workload` |
 | bench, RTL and netlists | all pass | 16 of 16 bench items, gate simulation of the synthesized and final netlists | same | `bench`, `gatesim` |
-| RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.7%, from the release run of `f8ed0fd` | same RTL | `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (three survivors, `doc/mutants.rst`), from the release run of `f8ed0fd` | same RTL | `mutants` |
+| RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.7% | same RTL | `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (three survivors, `doc/mutants.rst`) | same RTL | `mutants` |
 | equivalence | pass | RTL to final netlist | base final netlist to ECO netlist | `equiv`, `rtl` |
-| size | about 32,000 placed cells | 22,780 synthesized, 31,941 placed (318 diodes) with 12 macros | 165 added, 33 moved, 59 removed (0.80% by the script's count, 0.72% by sign-off's; at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
-| setup, slow corner | 8.47 ns with 5% OCV | +0.301 ns (func), +26.53 ns (shift) | +0.301 ns (func_eco), +26.62 ns (shift) | `slack` |
-| hold, every corner | met | +0.070 / +0.040 / +0.022 ns slow / typical / fast (func), +0.048 ns worst in shift | +0.072 / +0.042 / +0.022 ns (func_eco), +0.048 ns in shift | `slack` |
-| pixel output budget | 3.8 ns base, 4.6 ns ECO | +2.977 ns at the south pins | +1.976 ns at the east pins | `slack` |
-| pixel input budget | 3.8 ns base, 4.4 ns ECO | +2.731 ns | +2.133 ns | `slack` |
-| outline | 5:1 from 53%, at most 4,133,080 um2 | 4,536.96 x 910.98 um (4,133,079.8 um2), 55.7% routed | unchanged | `size`, `scripts/check_floorplan.tcl` |
-| clock insertion delay | at most 3.0 ns | 2.557 / 1.630 / 1.160 ns slow / typical / fast | 2.557 / 1.624 / 1.159 ns | `scripts/clock_report.tcl` |
-| clock skew | at most 0.6 ns | 0.387 / 0.192 / 0.131 ns | 0.394 / 0.191 / 0.133 ns | `scripts/clock_report.tcl` |
-| static drop per rail | 3% | VDD 0.05%, VSS 0.06% (block's own grid) | same | `ir` |
-| power | (no limit) | 64.87 mW on the workload, activity without cell delays | 65.01 mW | `power` |
+| size | about 32,000 placed cells | 22,780 synthesized, 32,610 placed (462 spares, 418 diodes) with 12 macros | 165 added, 33 moved, 65 removed (0.81% by the script's count, 0.71% by sign-off's; at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
+| setup, slow corner | 8.47 ns with 5% OCV | +0.432 ns (func), +25.98 ns (shift) | +0.433 ns (func_eco), +25.98 ns (shift) | `slack` |
+| hold, every corner | met | +0.104 / +0.056 / +0.016 ns slow / typical / fast (func), +0.046 ns worst in shift | +0.105 / +0.056 / +0.016 ns (func_eco), +0.046 ns in shift | `slack` |
+| pixel output budget | 3.8 ns base, 4.6 ns ECO | +2.843 ns at the south pins | +1.791 ns at the east pins | `slack` |
+| pixel input budget | 3.8 ns base, 4.4 ns ECO | +2.685 ns | +2.087 ns | flow timing with the run's SPEFs (`runs/19`) |
+| outline | 5:1 from 53%, at most 4,133,080 um2 | 4,536.96 x 910.98 um (4,133,079.8 um2), 55.9% routed | unchanged | `size`, `scripts/check_floorplan.tcl` |
+| clock insertion delay | at most 3.0 ns at every corner | 2.703 / 1.725 / 1.184 ns slow (maximum RC) / typical / fast (minimum RC) | 2.702 / 1.724 / 1.183 ns | `scripts/clock_report.tcl` at `8105d9e` |
+| clock skew | at most 0.6 ns at every corner | 0.448 / 0.276 / 0.181 ns | 0.460 / 0.283 / 0.185 ns | `scripts/clock_report.tcl` at `8105d9e` |
+| ECO clock against the base | insertion and skew within 10 ps | (base) | **missed**: skew +12.0 ps slow, +4 ps fast; insertion -1.5 ps | `eco.tcl`, `make check-clock-frozen-eco` |
+| static drop per rail | 3% | 0.06% (0.754 mV, block's own grid) | 0.06% | `ir` |
+| power | (no limit) | 64.86 mW on the workload, activity without cell delays | 64.99 mW | `power` |
 | routing, DRC, LVS, antennas | clean | 0 router violations, DRC, LVS and antenna pass | same | `routing`, `drc`, `lvs`, `antenna` |
 | slew, capacitance, fanout | within limits | pass | pass | `electrical` |
-| scan shift, reset, floorplan rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
+| scan shift, reset, floorplan and spare rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
-Weaknesses that stand: three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` gives for each the reasoning, from the RTL, that no input sequence at the ports tells it from the design; the sign-off command's proof did not decide them and no other proof was run, so they stay listed. The two other survivors of release 1.0 now fail bench runs (case `rm_origin`, and a direct reset pulse in scan mode). The sign-off decks do not check density: the kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (Metal5 11.5% against 35%, table in `doc/integration.rst`) and none over a maximum, so the top must fill over the block. The kit's antenna deck, changed to count a diode or driver only from the layer where it joins, flags two nets inside the block on the same GDS (`A_ADDR[0]` of line bank `u_bank_a3`, whose 193 um of Metal4 on the pin side reach the driver only through a Metal5 jog, at a ratio of 243.8 against 200, and an input of `u_xtalk.gain_q[8]` at 200.8), which the deck that sign-off runs passes; neither is repaired. OpenROAD's own check, from the kit's LEF antenna data, reads the first at 198.2 of 200, so the flow's repair after detailed routing, which acts only on nets over the limit, left it; a trial of `repair_antennas -ratio_margin 10` after those rounds inserted no diode (`runs/17_antenna_margin.rst`), so a fix needs a diode chosen from the flow's own reading of each net's ratio, or a route without the jog. The SPEF of the slow and fast views scales the nominal extraction by the spread of the kit's other rule sets, so their timing is an estimate.
+Weaknesses that stand:
+
+- The ECO revision's clock skew moves 12 ps at the slow corner against the 10 ps allowed. No clock wire or cell changes. The ECO takes up the base's output-path wires, and the clock nets that ran beside them (the gated clock of capture band b1, a trunk-side net of tap 3) lose up to 13.7 fF of coupling, so the earliest sink arrives 13.5 ps earlier. The fix, output nets kept off the clock nets in the base, needs a new base and was not tried.
+- The kit's antenna deck read layer by layer (`scripts/strict_antenna`, by hand; sign-off's own deck passes) gives one scan net, `u_line_buffer.capture_b3_q[13]` into the next capture register's scan input, a ratio of 201.83 against 200 on both revisions, and no net over 220. Release 1.1 had two nets over 200, the worst `A_ADDR[0]` of bank a3 at 243.79, which the bank diodes cured. Two attempts are recorded (`runs/17_antenna_margin.rst`, `runs/19_clean_signoff.rst`).
+- Three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` argues each unobservable at the ports from the RTL, and `make check-mutant-walk` walks the blank counter for the second. The command's proof did not decide them, and no other proof was run.
+- The sign-off decks do not check density. The kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (table in `doc/integration.rst`), so the top must fill over the block.
+- Spare clusters spread when legalized. One cluster's centre moved 30 um in a trial placement, and the largest distance to a cluster (234.0 um) leaves 16 um under the 250 um rule.
 
 
 ## Tools
@@ -69,6 +78,10 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to one stage, a database per stage under `build/izola_rms/` |
 | `make check-floorplan` | the floorplan and scan rules on the placed database |
 | `python3 model/check_model.py` | the reference model's own checks and the regeneration of `tests/cases/` |
+| `make check-mutant-walk` | the walk of the blank counter that argues one surviving mutant, on the RTL and on its bad case |
+| `SPARE_DB=... SPARE_KIND=mux2 SPARE_NEAR=<net or x,y> openroad -no_init -exit scripts/spares.tcl` | the nearest free spare cells of a kind, for a metal-only ECO; `make final` writes the table `doc/spares.rst` |
+| `scripts/strict_antenna GDS WORK_DIR [DB]` | the kit's antenna deck read layer by layer, by hand (about 12 minutes); lists every gate from a ratio of 150 and the three highest nets |
+| `python3 scripts/correlation.py --signoff build/signoff/izola_rms ...` | the flow's slack per mode and corner, ten worst endpoints and clock tree beside sign-off's (`--help`) |
 
 Stages rerun only when the content of their inputs changes. `build/` may be a link to a folder outside the checkout. The own checks are described in `doc/checks.rst`.
 
