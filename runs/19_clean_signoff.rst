@@ -131,6 +131,16 @@ over 200 4 gates on 2 nets                                   2 gates on 1 net
 over 220 2 gates on 1 net                                    none
 ======== =================================================== ==========================================================
 
+Why ``repair_antennas -ratio_margin 10`` inserted nothing in ``runs/17``:
+``check_antennas -net net14314 -verbose`` on release 1.1's routed database
+shows that OpenROAD counts the driver's diffusion on that net from Metal4 up
+(required cumulative ratio 28272 at Metal4, the value with diffusion), where
+the layer-by-layer reading counts it only from Metal5, the layer of the jog.
+At Metal4 it reads a cumulative area ratio of 61.8 against that limit, and
+the side-area ratios (280.3) have no limit in the kit's LEF, so no margin on
+the 200 limit reaches the net. The diode therefore goes in by the pin's
+role, not by the checker's figure.
+
 The bank diodes took the address and enable nets off the list. One scan net
 (``u_line_buffer.capture_b3_q[13]`` into the next capture register's SCD)
 stays at 201.83, between 200 and 220, after two attempts (``runs/17`` and this
