@@ -213,3 +213,31 @@ Flow and sign-off now extract alike and agree to the picosecond. Release
 1.1's flow report read +0.546 ns setup and +0.032 ns hold where sign-off read
 +0.301 ns and +0.022 ns, because it extracted once at nominal RC with 2-ohm
 cuts and loaded both corners in one session.
+
+Release run
+-----------
+
+In the same build, with no stage input changed, the checkout was moved to
+``1acb6c4`` (records and documents only since ``8c3a023``, and the fixed
+``scripts/clock_report.tcl``) and ``make signoff SIGNOFF_FLAGS=--release``
+ran the command and the own checks again. No stage was rebuilt::
+
+    SIGNOFF PASS izola_rms: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS izola_rms_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed on both (19 of 19 items). drc took 861 s this time. Own
+checks::
+
+    FLOORPLAN PASS: build/izola_rms/final.odb
+    PASS clock_report: insertion 2.703 ns (slow), skew 0.448 ns (slow), limits 3.0 and 0.6 ns
+    PASS scan_shift: 8 chains, 4778 flops, lengths 186 to 656, every bit in place
+    PASS reset_xcheck: final, no control output unknown after reset
+    FAIL eco_clock: insertion or skew moved more than 10 ps from the base: slow insertion -1.5 ps, skew +12.0 ps   (ECO)
+    PASS clock_report: insertion 2.702 ns (slow), skew 0.460 ns (slow), limits 3.0 and 0.6 ns                       (ECO)
+    PASS scan_shift: 8 chains, 4778 flops, lengths 186 to 656, every bit in place                                     (ECO)
+    PASS reset_xcheck: final, no control output unknown after reset                                                   (ECO)
+
+The run took 34 minutes and ended with exit code 2 on the one failing own
+check, which stays open in ``signoff/pending``. The ECO's clock comparison
+is the only own check that fails; the fixed clock report passes on both
+revisions in the build of the clean run.

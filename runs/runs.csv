@@ -22,3 +22,4 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 17_antenna_margin.rst,repair_antennas -ratio_margin 10 after the antenna rounds (no diode inserted; not adopted),final,22792,31941,,0.546,0.000,0.032,0,,4536.96 x 910.98,
 18_spares_rc_first_run.rst,"spares, sign-off RC at each corner, bank diodes; stopped on the ECO clock comparison (+12 ps skew)",eco,22792,32610,,0.432,0.000,0.016,0,0,4536.96 x 910.98,
 19_clean_signoff.rst,"clean make signoff of 8c3a023: both SIGNOFF PASS; own checks: ECO clock comparison +12 ps (pending), clock_report fault on spare flops fixed in 8105d9e",sign-off,22792,32610,0.432,0.432,0.000,0.016,0,0,4536.96 x 910.98,55.9
+19_clean_signoff.rst (release),"--release at 1acb6c4 in the same build: both SIGNOFF PASS (record passed); own checks all pass but eco_clock",sign-off,22792,32610,0.432,0.432,0.000,0.016,0,0,4536.96 x 910.98,55.9

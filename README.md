@@ -12,14 +12,15 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-The base revision is **signed off**. The ECO revision passes the sign-off command but misses one of the project's own checks, so it is **not signed off in full**: its clock skew at the slow corner moves 12 ps from the base's, where the specification allows 10 ps (`signoff/pending`, row `eco_clock`). Each release is named by its commit.
+Release 1.2 is commit `1acb6c4`. Its base revision is **signed off**. Its ECO revision passes the sign-off command but misses one of the project's own checks, so it is **not signed off in full**: its clock skew at the slow corner moves 12 ps from the base's, where the specification allows 10 ps (`signoff/pending`, row `eco_clock`). Each release is named by its commit.
 
 | release | commit | date | what changed | verdicts with `--release` |
 |---|---|---|---|---|
 | 1.0 | `7281b33` | 2026-12-20 | first release, with both revisions signed off (the base in `runs/14_release_run.rst`, the ECO revision after its routing fix in `runs/15_eco_routing.rst`) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
+| 1.2 | `1acb6c4` | 2026-12-21 | spare-cell clusters, the flow's timing and extraction at sign-off's RC, diodes at the bank address and enable pins; both revisions rebuilt, the clean run of `runs/19_clean_signoff.rst`. Own checks all pass but the ECO's clock comparison (`eco_clock`, open) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 
-Release 1.1 stays at its commit. The work after it puts into the base layers what a metal-only change could no longer mend: 33 spare-cell clusters (462 cells, every standard cell within 234.0 um of one, `doc/spares.rst`), timing and extraction in the flow with the RC that sign-off uses at each corner (`flow/lib/rc.tcl`), and a diode beside every bank address and enable pin. The RTL, outline and targets are unchanged.
+Release 1.1 stays at its commit. Release 1.2 puts into the base layers what a metal-only change could no longer mend: 33 spare-cell clusters (462 cells, every standard cell within 234.0 um of one, `doc/spares.rst`), timing and extraction in the flow with the RC that sign-off uses at each corner (`flow/lib/rc.tcl`), and a diode beside every bank address and enable pin. The RTL, outline and targets are unchanged.
 
 One clean `make signoff SIGNOFF_FLAGS=--record` of commit `8c3a023`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed` (`runs/19_clean_signoff.rst`, 2 hours 23 minutes). Of its own checks, the floorplan and spare rules, scan shift and reset passed on both revisions. Clock insertion and skew failed on both through a fault of `scripts/clock_report.tcl`, which counted the spare flops' tied clock pins as unreached sinks; fixed at `8105d9e`, it passed on the same databases. The ECO's clock comparison failed as above. A first clean run of the same work (`runs/18_spares_rc_first_run.rst`) had stopped on that comparison before sign-off, which is why it is now an own check of its own.
 
