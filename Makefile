@@ -18,7 +18,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 OPENROAD := openroad -no_init -exit
-FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/lib/rc.tcl
+FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/lib/rc.tcl $(FLOW_DIR)/lib/reroute.tcl
 CONSTRAINTS := $(foreach mode,common func shift,constraints/$(BLOCK).$(mode).sdc) /opt/signoff/sdc.tcl
 
 .PHONY: synth floorplan place scan cts route gds final signoff signoff-base check-floorplan-final check-clock-final check-scan-final check-reset-final ci-flow check-floorplan check-floorplan-bad FORCE
@@ -49,11 +49,11 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.in
 
 # openroad stages: database written, stage script, database read, extra inputs
 define openroad_stage
-$(STAMP_DIR)/$(1).in: $(3) FORCE
+$(STAMP_DIR)/$(1).in: $(3) $(4) FORCE
 	$$(call hash_inputs,$(3) $(FLOW_COMMON) $(FLOW_DIR)/stages/$(2).tcl $(4))
 
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1).in
-	$(OPENROAD) $(FLOW_DIR)/stages/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^(scan|chains|clock|floorplan|route|outputs|keep_with_loads):|: worst setup|: both clocks|GRT-0096|Total wire length|DRT-0199|Found .* net violations" || true; }
+	$(OPENROAD) $(FLOW_DIR)/stages/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^(scan|chains|clock|floorplan|route|outputs|keep_with_loads|antenna|post_route):|: worst setup|: both clocks|GRT-0096|Total wire length|DRT-0199|Found .* net violations" || true; }
 endef
 
 $(eval $(call openroad_stage,2_scan,scan,$(BUILD_DIR)/synth.v,))
@@ -66,7 +66,8 @@ $(eval $(call openroad_stage,8_stitch,stitch,$(BUILD_DIR)/7_detail_place.odb,$(B
 $(eval $(call openroad_stage,9_cts,cts,$(BUILD_DIR)/8_stitch.odb,$(BLOCK_DIR)/clock.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
 $(eval $(call openroad_stage,10_global_route,global_route,$(BUILD_DIR)/9_cts.odb,$(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
 $(eval $(call openroad_stage,11_route,detail_route,$(BUILD_DIR)/10_global_route.odb,$(BLOCK_DIR)/route.tcl))
-$(eval $(call openroad_stage,final,final,$(BUILD_DIR)/11_route.odb,$(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
+$(eval $(call openroad_stage,12_post_route,post_route,$(BUILD_DIR)/11_route.odb,$(BLOCK_DIR)/route.tcl $(BUILD_DIR)/11_route.antenna.txt $(CONSTRAINTS)))
+$(eval $(call openroad_stage,final,final,$(BUILD_DIR)/12_post_route.odb,$(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
 
 -include flow/eco.mk flow/views.mk
 
@@ -77,10 +78,30 @@ MACROS = $(shell jq -r '.macros[]' $(DESIGN_JSON))
 STREAM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
 STREAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
-	klayout -zz -r $(FLOW_DIR)/stages/stream.py -rd def_file=$(BUILD_DIR)/final.def -rd out=$@ -rd top=$(BLOCK) \
+# stream: DEF, GDS, log
+define stream
+	klayout -zz -r $(FLOW_DIR)/stages/stream.py -rd def_file=$(1) -rd out=$(2) -rd top=$(BLOCK) \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" 2>&1 | tee $(LOG_DIR)/stream.log | grep -E "^stream:|ERROR|rror"
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" 2>&1 | tee $(3) | grep -E "^stream:|ERROR|rror"
+endef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
+	$(call stream,$(BUILD_DIR)/final.def,$@,$(LOG_DIR)/stream.log)
+
+# strict antenna reading of the routed database, for the diode stage
+# (flow/stages/post_route.tcl). The reading may find gates over the limit,
+# which is what the stage mends, so its verdict does not stop make; a list
+# without its closing line does.
+STRICT_ANTENNA = scripts/strict_antenna scripts/strict_antenna_report.py scripts/strict_antenna_pins.tcl scripts/strict_antenna_probe.py
+$(BUILD_DIR)/11_route.gds: $(BUILD_DIR)/11_route.odb $(FLOW_DIR)/stages/stream.py
+	$(call stream,$(BUILD_DIR)/11_route.def,$@,$(LOG_DIR)/11_stream.log)
+
+$(BUILD_DIR)/11_route.antenna.txt: $(BUILD_DIR)/11_route.gds $(STRICT_ANTENNA)
+	KLAYOUT_THREADS=$(NUM_THREADS) STRICT_ANTENNA_LIST=$@.new scripts/strict_antenna $< $(BUILD_DIR)/strict_antenna $(BUILD_DIR)/11_route.odb \
+	  > $(LOG_DIR)/11_strict_antenna.log 2>&1 || true
+	@tail -4 $(LOG_DIR)/11_strict_antenna.log
+	@grep -q "^# end, [0-9]* gates$$" $@.new || { echo "strict antenna list not written, log in $(LOG_DIR)/11_strict_antenna.log"; false; }
+	mv $@.new $@
 
 doc/layout.png: $(BUILD_DIR)/final.gds $(FLOW_DIR)/stages/picture.py
 	klayout -zz -r $(FLOW_DIR)/stages/picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200

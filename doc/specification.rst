@@ -160,6 +160,8 @@ The clock tree's insertion delay is at most 3.0 ns and its skew at most 0.6 ns o
 
 ``pix_clk`` enters at the west edge and is carried by ``sg13g2_buf_16`` repeaters on Metal5 to the middle of the channel. From there a balanced binary trunk, each branch driven from its middle, reaches eight taps 562 um apart, so every tap lies the same wire length and the same number of repeaters from the pin. The tree builder makes only the leaf levels below the taps, with clusters of at most 8 for the fanout limit. A clock gate is fed by a buffer of its own beside the trunk node of its quarter, in parallel with that node, so the gate takes the place of one trunk level. A gate whose registers spread wider than one tap is cloned, one copy for each tap. Each branch (a tap or a gate) then gets ``sg13g2_buf_4`` stages in front of it until its registers' mean arrival at the slow corner is within 0.05 ns of the latest branch's, and every SRAM clock pin is brought to the registers' mean in the same way. ``cfg_clk`` has a short tree at the west end, behind a chain of the same buffers that brings its mean arrival to ``pix_clk``'s.
 
+The trunk and balance nets route on Metal4 and Metal5 at twice the kit's width and spacing (rule ``clock_trunk``). The branch nets below the taps and gates, which drive only clock buffers and gates, route on the same layers at the default width and twice the spacing (rule ``clock_branch``), so that no signal wire runs on the next track beside them. A wire that the ECO revision takes up or adds beside a branch net therefore changes its coupling, and the tree's arrivals, much less. Leaf nets, which reach the registers on the lower layers, keep the default rule.
+
 ====== =============================================== ===================================
 mode   clocks                                          settings
 ====== =============================================== ===================================
@@ -295,6 +297,13 @@ A cluster is 14 cells. The clusters are placed after global placement, where the
 
 Every input is tied low through the cluster's own tie cells, and every output is left open. The logic cells, their tie cells and tie nets are ``dont_touch``. The flop's clock, reset, scan input and scan enable are tied low too, so it is no sink of the clock tree, takes no part in the scan chains and holds its reset. It is not ``dont_touch``, since the tree builder stops on a ``dont_touch`` flop. A fix that uses it joins its clock pin to the nearest leaf net of its clock and its reset to that domain's reset. Every spare cell is named ``spare_<cluster>_<kind>_<n>``. The ECO revision leaves every spare where it is.
 
+Routing and repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to Metal5; the clock trunk, balance and branch nets on Metal4 and Metal5 under the rules given under clocks. Antenna protection comes in three layers. A diode stands beside every line and gain bank address and enable pin that logic drives, placed at global route whatever the route. OpenROAD's repair then works on the global routes and, in up to three rounds, on the detailed ones. OpenROAD credits a gate with its driver wherever the two join, but the kit's antenna deck read layer by layer (``scripts/strict_antenna``) counts a driver or diode only from the layer at which it joins the gate. So the routed database is streamed and read that way, and every gate pin at a ratio of 180 or more (a tenth under the limit of 200) gets a diode beside it in a stage after routing.
+
+The same stage repairs hold once more, on the routed database's own extraction with sign-off's RC at each corner, to a margin of 0.03 ns, because routing and its coupling take up to 60 ps of the 0.05 ns margin that global route leaves. Only the nets that this stage changes are routed again, and the clock nets with a rule keep their wires, as in the ECO revision.
+
 ECO revision
 ------------
 
@@ -315,7 +324,7 @@ No flop is added, and no clock cell is added, resized or moved. The new and move
 Clock tree
 ~~~~~~~~~~
 
-The clock cells, their places and the sinks of the tree are kept, and sign-off compares them with the base revision. The router also writes the clock wires. With their non-default rule in force it takes up the trunk and balance nets and moves some of them, and without the rule it writes their wider Metal4 and Metal5 segments back at the default width. While the router runs, the script therefore takes these nets off their pins and wires and puts obstructions of their exact shapes from Metal3 up in their place, so that new routes keep the spacing that the wide wires need. Afterwards each net gets its pins, its own wire and its rule back. It stops if the router wired one of them.
+The clock cells, their places and the sinks of the tree are kept, and sign-off compares them with the base revision. The router also writes the clock wires. With their non-default rule in force it takes up the trunk and balance nets and moves some of them, and without the rule it writes their wider Metal4 and Metal5 segments back at the default width. While the router runs, the script therefore takes these nets off their pins and wires and puts obstructions of their exact shapes from Metal3 up in their place, so that new routes keep the spacing that the wide wires need. Afterwards each net gets its pins, its own wire and its rule back. It stops if the router wired one of them. The branch nets, which carry a spacing rule, are held in the same way. The script compares every clock net's wire with the base's and stops on any change.
 
 Every clock net's wire is then compared with the base revision's, and any difference stops the script. After extraction, the latest arrival and the skew over the sinks of both clocks must stay within 10 ps of the base revision's extraction at each corner. Single sinks can move further, because leaf nets that ran beside the old output wires lose their coupling, and their paths are timed with the rest.
 

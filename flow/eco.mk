@@ -30,9 +30,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.in
 
 # the same stream step as the base revision's
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
-	klayout -zz -r $(FLOW_DIR)/stages/stream.py -rd def_file=$(ECO_DIR)/final.def -rd out=$@ -rd top=$(BLOCK) \
-	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" 2>&1 | tee $(ECO_DIR)/logs/stream.log | grep -E "^stream:|ERROR|rror"
+	$(call stream,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/logs/stream.log)
 
 # Sign-off of the ECO revision and its own checks. The floorplan check is
 # the base revision's and is not run here, because the output pins have

@@ -254,6 +254,22 @@ def group(gates, with_database):
     return sorted(nets.values(), key=lambda members: (-members[0]["ratio"], members[0]["centre"]))
 
 
+# One line per gate from the report's floor, then a closing line with the
+# count, so that a reader can tell a whole list from a cut one. The method
+# says whether the gate was traced to its pin or only matched to the
+# nearest one; "-" stands for a gate that no instance holds.
+def write_list(path, gates, floor, with_database):
+    if not with_database:
+        fail("--list needs --db")
+    lines = [f"# strict antenna gates from {floor:g}: ratio layer instance master pin net method\n"]
+    for gate in gates:
+        method = gate["method"] or "-"
+        lines.append(f"{gate['ratio']:.2f} {gate['layer']} {{{gate['instance']}}} {gate['master']} {{{gate['pin']}}} "
+                     f"{{{gate['net']}}} {method}\n")
+    lines.append(f"# end, {len(gates)} gates\n")
+    path.write_text("".join(lines))
+
+
 def plural(count, word):
     return f"{count} {word}" if count == 1 else f"{count} {word}s"
 
@@ -264,6 +280,8 @@ def main():
     parser.add_argument("--db", type=Path)
     parser.add_argument("--gds", type=Path)
     parser.add_argument("--work", type=Path)
+    parser.add_argument("--list", type=Path,
+                        help="write every traced gate pin (ratio, layer, instance, pin, net), for the flow's diode stage")
     arguments = parser.parse_args()
     if arguments.db is not None and arguments.gds is None:
         fail("--db needs --gds")
@@ -274,6 +292,8 @@ def main():
     if with_database and gates:
         trace(gates, arguments.db, arguments.gds, arguments.work or arguments.report.parent)
     nets = group(gates, with_database)
+    if arguments.list is not None:
+        write_list(arguments.list, gates, floor, with_database)
     tolerated = limit * TOLERATED
     over = [gate for gate in gates if gate["ratio"] >= limit]
     over_tolerated = [gate for gate in gates if gate["ratio"] >= tolerated]

@@ -13,3 +13,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 # antenna diodes and fill
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Gates that reach this ratio in the kit's deck read layer by layer get a
+# diode beside them after detailed routing (flow/stages/post_route.tcl), a
+# tenth under the deck's limit of 200.
+set strict_diode_floor 180.0
+
+# Hold is repaired once more on the routed database's own extraction
+# (flow/stages/post_route.tcl), to this margin at every corner.
+set hold_margin_routed 0.03

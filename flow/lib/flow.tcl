@@ -4,6 +4,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $threads
 source $::env(FLOW_DIR)/lib/rc.tcl
+source $::env(FLOW_DIR)/lib/reroute.tcl
 
 proc read_libraries {corners} {
   define_corners {*}$corners

@@ -12,14 +12,7 @@ detailed_route -droute_end_iter 20 \
 # Diodes go in on the global routes, and the detailed routes leave a few
 # dozen nets over the ratio again. Each round repairs them on the detailed
 # routes and routes the changed nets again.
-for {set round 0} {$round < 3} {incr round} {
-  set violations [check_antennas]
-  puts "route: antenna round $round, $violations nets over the ratio"
-  if {!$violations} break
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-  detailed_route -droute_end_iter 20 \
-    -output_drc $report_dir/11_route.drc.rpt -save_guide_updates -verbose 1
-}
+antenna_rounds route $report_dir/11_route.drc.rpt
 check_antennas -report_file $report_dir/11_route.antenna.rpt
 
 # Fill goes in last. Decap cells are left out because they break M1.b.
@@ -28,3 +21,10 @@ check_placement -verbose
 global_connect
 
 save_stage 11_route
+
+# For the post-route stage (flow/stages/post_route.tcl): the DEF that the
+# strict antenna reading streams, and one SPEF a corner with sign-off's RC.
+# Both are written after the database, since extraction drops the
+# router's patches.
+write_def $build_dir/11_route.def
+rc_extract $build_dir/11_route {slow fast}

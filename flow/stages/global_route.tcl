@@ -54,6 +54,40 @@ foreach inst [$block getInsts] {
 }
 puts "route: $obstructed macros obstructed on [join [lsort -unique $layers] {, }]"
 
+# clock branch spacing
+# Below the trunk, the tree's branch nets (clock nets that drive only clock
+# buffers and clock gates) run long on Metal4 and Metal5, and signal wires
+# beside them coupled up to 13.7 fF into one of them. The ECO revision
+# takes up the base's output-path wires, and the coupling that the branch
+# nets lost moved the earliest sink 13.5 ps and the slow skew 12 ps, where
+# the specification allows 10 ps between the revisions (runs/19). Each
+# branch net gets twice the kit's spacing on Metal4 and Metal5 at the
+# default width, so that a neighbour's wire can come no nearer than one
+# free track, whichever revision it belongs to. Leaf nets, which reach the
+# registers' pins on the lower layers, keep the default rule.
+set branch_ndr clock_branch
+set spacings {}
+foreach layer {Metal4 Metal5} {
+  lappend spacings $layer [expr {2 * [microns [[$tech findLayer $layer] getSpacing]]}]
+}
+create_ndr -name $branch_ndr -spacing $spacings
+set branch_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+  set loads 0
+  set branch 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {![regexp {^sg13g2_(buf_\d+|slgcp_1)$} [[[$iterm getInst] getMaster] getName]]} { set branch 0 }
+  }
+  if {!$branch || !$loads} continue
+  assign_ndr -ndr $branch_ndr -net [$net getName]
+  incr branch_nets
+}
+if {!$branch_nets} { error "route: no clock branch net found" }
+puts "route: $branch_nets clock branch nets get the $branch_ndr rule (spacing [join $spacings { }])"
+
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/10_global_route.first.rpt
 estimate_parasitics -global_routing
