@@ -23,3 +23,8 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 18_spares_rc_first_run.rst,"spares, sign-off RC at each corner, bank diodes; stopped on the ECO clock comparison (+12 ps skew)",eco,22792,32610,,0.432,0.000,0.016,0,0,4536.96 x 910.98,
 19_clean_signoff.rst,"clean make signoff of 8c3a023: both SIGNOFF PASS; own checks: ECO clock comparison +12 ps (pending), clock_report fault on spare flops fixed in 8105d9e",sign-off,22792,32610,0.432,0.432,0.000,0.016,0,0,4536.96 x 910.98,55.9
 19_clean_signoff.rst (release),"--release at 1acb6c4 in the same build: both SIGNOFF PASS (record passed); own checks all pass but eco_clock",sign-off,22792,32610,0.432,0.432,0.000,0.016,0,0,4536.96 x 910.98,55.9
+20_clock_branch_probes.rst (P1),"clock branch nets at twice the spacing on Metal4 and Metal5; ECO with the branch rule taken off while routing stopped (357 clock wires changed)",eco,22792,32623,,0.363,0.000,-0.010,0,0,4536.96 x 910.98,
+20_clock_branch_probes.rst (P1),"the same, branch nets held like the trunk in the ECO: eco_clock passes (skew +0.0 ps slow)",eco,22792,32623,,0.363,0.000,-0.010,0,0,4536.96 x 910.98,
+20_clock_branch_probes.rst (P2),"output-path nets at twice the spacing instead (not adopted): eco_clock passes (skew -3 ps slow)",eco,22792,32584,,0.386,0.000,-0.008,0,0,4536.96 x 910.98,
+20_clock_branch_probes.rst (P3),"diodes from the strict antenna reading on the runs/19 route: strict reading 201.83 to 179.34",post-route,22792,,,,,,,,4536.96 x 910.98,
+20_clock_branch_probes.rst (P4),"post-route stage on P1 (hold repair and strict diodes): hold +0.032 ns, strict 194.07, eco_clock passes",eco,22792,32670,,0.409,0.000,0.032,0,,4536.96 x 910.98,
