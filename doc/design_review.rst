@@ -130,8 +130,8 @@ The ECO revision's plan (the specification's output register places and its ECO 
    * - E7
      - Rerouting could take up clock wires beside the new nets, and the plan defined no check of the clock wires or of insertion delay and skew after the ECO.
      - serious
-     - Confirmed on the routed base: the detailed router took up all 233 trunk and balance nets (non-default rule), moved 17 of them, and shifted sinks by up to 0.163 ns (skew 0.355 to 0.438 ns slow). With the rule off it kept their shapes but wrote 194 of them back at the default width. The script first took the rule off while the router ran and put each net's own wire and rule back afterwards, but new routes then kept only the default spacing from the restored wide trunk, and the ECO sign-off of ``runs/14_release_run.rst`` failed on nine Metal5 spaces. While the router runs the held nets are now taken off their pins and wires, and obstructions of their exact shapes from Metal3 up stand in for them. The script stops on any clock wire that differs from the base, and when the latest arrival or the skew over both clocks moves more than 10 ps at either corner.
-     - ``flow/stages/eco.tcl`` on the routed base: clock wires changed 0, insertion and skew within 1 ps at both corners; sign-off ``frozen`` (``clock_tree``)
+     - Confirmed on the routed base: the detailed router took up all 233 trunk and balance nets (non-default rule), moved 17 of them, and shifted sinks by up to 0.163 ns (skew 0.355 to 0.438 ns slow). With the rule off it kept their shapes but wrote 194 of them back at the default width. The script first took the rule off while the router ran and put each net's own wire and rule back afterwards, but new routes then kept only the default spacing from the restored wide trunk, and the ECO sign-off of ``runs/14_release_run.rst`` failed on nine Metal5 spaces. While the router runs the held nets are now taken off their pins and wires, and obstructions of their exact shapes from Metal3 up stand in for them. The script stops on any clock wire that differs from the base, and when the latest arrival or the skew over both clocks moves more than 10 ps at either corner. Once the flow extracted with sign-off's RC (``runs/18``, ``runs/19``), the slow skew moved +12.0 ps with every clock wire unchanged: the base's output wires, which the ECO takes up, had coupled up to 13.7 fF into branch nets of the tree. The branch nets (clock nets that drive only clock buffers and gates) now route at twice the spacing on Metal4 and Metal5 (rule ``clock_branch``) and are held through the ECO's routing like the trunk; the largest coupling that a clock net loses fell to 3.6 fF (``runs/20``).
+     - ``flow/stages/eco.tcl`` on the routed base: clock wires changed 0, insertion and skew within 1 ps at both corners; sign-off ``frozen`` (``clock_tree``). With the branch rule, the clean run of ``runs/21_clean_signoff.rst``: clock wires changed 0, skew +0.0 ps and insertion +0.0 ps at both corners (``make check-clock-frozen-eco``)
    * - E8
      - An output register's net may also feed the next flop's scan input. If the repeaters took every load of that net, the scan chain would pass through 2.6 mm of repeaters and the port buffer.
      - note

@@ -21,6 +21,98 @@ source $::env(FLOW_DIR)/lib/flow.tcl
 # (runs/17 to runs/19). The make recipe takes that reading of the routed
 # database into 11_route.antenna.txt, and every gate pin from
 # strict_diode_floor, a tenth under the limit, gets a diode beside it.
+
+# freed nets
+# Where the routes change only around a few cells, as after the post-route
+# repair of the base, the held nets' shapes below Metal3 that
+# hold_rule_nets leaves out are a risk of their own: new routes ran through
+# them (3 shorts and 3 Metal2 spaces, runs/21). There, each net with a
+# non-default rule instead stays on its pins and wires with the rule taken
+# off, so the router sees every shape of it. The router keeps such a net's
+# shapes and writes them back without the rule; free_rule_nets saves each
+# wire, and restore_rule_nets puts the saved wire and the rule back after
+# routing and stops if the router moved a net that a rule widens.
+
+# A wire's paths and vias, without widths: layer and end points of each
+# segment, via name and place.
+proc wire_paths {wire} {
+  set items {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend items [list via [$via getName] {*}$last]
+      set layer [expr {[[$via getTopLayer] getName] eq $layer ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] && $point ne $last} {
+        lappend items [list $layer {*}[lsort -integer [list [lindex $last 0] [lindex $point 0]]] {*}[lsort -integer [list [lindex $last 1] [lindex $point 1]]]]
+      }
+      set last $point
+    }
+  }
+  return [lsort -unique $items]
+}
+
+proc free_rule_nets {tag} {
+  set block [ord::get_db_block]
+  set freed {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+    set saved [odb::dbWire_create $block]
+    $saved append [$net getWire]
+    dict set freed $net [list $rule $saved [wire_paths [$net getWire]]]
+    $net setNonDefaultRule NULL
+  }
+  puts "$tag: [dict size $freed] nets with a non-default rule routed with the rule off"
+  return $freed
+}
+
+# A rule that widens a layer (the trunk's) must get its saved wire back,
+# or the wire would stay at the default width; such a net that the router
+# moved stops the stage. A spacing rule's net that the router moved keeps
+# the router's wire, which it drew at the default width like the original,
+# and is counted.
+proc restore_rule_nets {tag freed} {
+  set stopped {}
+  set moved 0
+  dict for {net entry} $freed {
+    lassign $entry rule saved paths
+    set wide 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getRoutingLevel] == 0} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { set wide 1 }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend stopped [$net getName]
+    } elseif {[wire_paths $wire] eq $paths} {
+      odb::dbWire_destroy $wire
+      $saved attach $net
+    } elseif {$wide} {
+      lappend stopped [$net getName]
+    } else {
+      odb::dbWire_destroy $saved
+      incr moved
+    }
+    $net setNonDefaultRule $rule
+  }
+  if {[llength $stopped]} {
+    error "$tag: the router moved or unrouted [llength $stopped] widened nets: [join [lrange $stopped 0 4] {, }]"
+  }
+  puts "$tag: [dict size $freed] nets with a non-default rule back under it, [expr {[dict size $freed] - $moved}] with their saved wires, $moved spacing-rule nets as the router moved them"
+}
+
 load_stage 11_route
 set ::clock_tree_built 1
 read_constraints
@@ -155,15 +247,16 @@ foreach net [$block getNets] {
 puts "post_route: $rerouted nets routed again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/12_post_route.congestion.rpt
-# The clock nets with a non-default rule keep their wires, as in the ECO.
-set held_routes [hold_rule_nets post_route]
+# The clock nets with a non-default rule stay connected and routed with
+# the rule off (free_rule_nets, flow/lib/reroute.tcl).
+set freed_routes [free_rule_nets post_route]
 detailed_route -droute_end_iter 20 \
   -output_drc $report_dir/12_post_route.drc.rpt -save_guide_updates -verbose 1
 
 # OpenROAD's own reading, as after detailed routing
 antenna_rounds post_route $report_dir/12_post_route.drc.rpt
 check_antennas -report_file $report_dir/12_post_route.antenna.rpt
-release_rule_nets post_route $held_routes
+restore_rule_nets post_route $freed_routes
 
 filler_placement $fill_cells
 check_placement -verbose
