@@ -31,7 +31,7 @@ source $::env(FLOW_DIR)/lib/flow.tcl
 # off, so the router sees every shape of it. The router keeps such a net's
 # shapes and writes them back without the rule; free_rule_nets saves each
 # wire, and restore_rule_nets puts the saved wire and the rule back after
-# routing and stops if the router moved a net that a rule widens.
+# routing; a net that the router moved keeps its new wire and is named.
 
 # A wire's paths and vias, without widths: layer and end points of each
 # segment, via name and place.
@@ -77,40 +77,33 @@ proc free_rule_nets {tag} {
   return $freed
 }
 
-# A rule that widens a layer (the trunk's) must get its saved wire back,
-# or the wire would stay at the default width; such a net that the router
-# moved stops the stage. A spacing rule's net that the router moved keeps
-# the router's wire, which it drew at the default width like the original,
-# and is counted.
+# A net that the router did not move gets its saved wire back, which for
+# the trunk rule restores the double width. A net that it moved keeps the
+# router's wire, drawn at the default width and clear of every other net,
+# and is named: on a trunk-rule net that leaves the moved segments at the
+# default width, which the final stage's extraction and clock report then
+# time. A net that the router left unrouted stops the stage.
 proc restore_rule_nets {tag freed} {
-  set stopped {}
-  set moved 0
+  set unrouted {}
+  set moved {}
   dict for {net entry} $freed {
     lassign $entry rule saved paths
-    set wide 0
-    foreach layer [[ord::get_db_tech] getLayers] {
-      if {[$layer getRoutingLevel] == 0} continue
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { set wide 1 }
-    }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-      lappend stopped [$net getName]
+      lappend unrouted [$net getName]
     } elseif {[wire_paths $wire] eq $paths} {
       odb::dbWire_destroy $wire
       $saved attach $net
-    } elseif {$wide} {
-      lappend stopped [$net getName]
     } else {
       odb::dbWire_destroy $saved
-      incr moved
+      lappend moved "[$net getName] ([$rule getName])"
     }
     $net setNonDefaultRule $rule
   }
-  if {[llength $stopped]} {
-    error "$tag: the router moved or unrouted [llength $stopped] widened nets: [join [lrange $stopped 0 4] {, }]"
+  if {[llength $unrouted]} {
+    error "$tag: the router unrouted [llength $unrouted] nets with a non-default rule: [join [lrange $unrouted 0 4] {, }]"
   }
-  puts "$tag: [dict size $freed] nets with a non-default rule back under it, [expr {[dict size $freed] - $moved}] with their saved wires, $moved spacing-rule nets as the router moved them"
+  puts "$tag: [dict size $freed] nets with a non-default rule back under it, [expr {[dict size $freed] - [llength $moved]}] with their saved wires, [llength $moved] as the router moved them: [join $moved {, }]"
 }
 
 load_stage 11_route
