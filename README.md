@@ -20,6 +20,16 @@ Release 1.2 is commit `1acb6c4`. Its base revision is **signed off**. Its ECO re
 | 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.2 | `1acb6c4` | 2026-12-21 | spare-cell clusters, the flow's timing and extraction at sign-off's RC, diodes at the bank address and enable pins; both revisions rebuilt, the clean run of `runs/19_clean_signoff.rst`. Own checks all pass but the ECO's clock comparison (`eco_clock`, open) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 
+### After release 1.2: both open items met, sign-off of the rebuild in progress
+
+Commits `d497418` to `4457f15` change the base's routing and add a stage after routing; the RTL, outline and targets are unchanged. What they gained, from the probes of `runs/20_clock_branch_probes.rst` and the run of `runs/21_clean_signoff.rst` (third run, in the build of a clean run, rebuilt from the new stage on):
+
+- The clock's branch nets (clock nets that drive only clock buffers and gates) route at twice the spacing on Metal4 and Metal5 (rule `clock_branch`), and the ECO holds them like the trunk. The ECO's clock comparison now passes: insertion 2.632 ns and skew 0.410 ns at slow, 1.151 ns and 0.166 ns at fast, the same before and after the ECO to the picosecond (release 1.2: skew +12.0 ps).
+- A post-route stage (`flow/stages/post_route.tcl`) repairs hold on the routed database's own extraction (flow figure at fast -0.010 to +0.032 ns) and puts a diode beside each of 40 gate pins that the kit's antenna deck read layer by layer puts at 180 or more. That reading, by hand on the rebuilt base GDS, now gives 182.04 at most (release 1.2: 201.83).
+- Flow figures of the rebuilt base: setup +0.429 ns, hold +0.032 ns; ECO revision: the same clock, 264 cells disturbed (0.81%).
+
+The first clean run of `d497418` failed sign-off on both revisions with three shorts and three Metal2 spaces that the new stage made against clock nets it held as the ECO does (`runs/21`); the stage now routes with those nets' rules off. The sign-off verdicts of the rebuild were not in when this was written: until they are, nothing after release 1.2 is signed off, and no clean run from an empty folder of the current commit has been made.
+
 Release 1.1 stays at its commit. Release 1.2 puts into the base layers what a metal-only change could no longer mend: 33 spare-cell clusters (462 cells, every standard cell within 234.0 um of one, `doc/spares.rst`), timing and extraction in the flow with the RC that sign-off uses at each corner (`flow/lib/rc.tcl`), and a diode beside every bank address and enable pin. The RTL, outline and targets are unchanged.
 
 One clean `make signoff SIGNOFF_FLAGS=--record` of commit `8c3a023`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed` (`runs/19_clean_signoff.rst`, 2 hours 23 minutes). Of its own checks, the floorplan and spare rules, scan shift and reset passed on both revisions. Clock insertion and skew failed on both through a fault of `scripts/clock_report.tcl`, which counted the spare flops' tied clock pins as unreached sinks; fixed at `8105d9e`, it passed on the same databases. The ECO's clock comparison failed as above. A first clean run of the same work (`runs/18_spares_rc_first_run.rst`) had stopped on that comparison before sign-off, which is why it is now an own check of its own.
@@ -55,8 +65,9 @@ Figures come from the clean run of `8c3a023` (`runs/19_clean_signoff.rst`), whos
 
 Weaknesses that stand:
 
-- The ECO revision's clock skew moves 12 ps at the slow corner against the 10 ps allowed. No clock wire or cell changes. The ECO takes up the base's output-path wires, and the clock nets that ran beside them (the gated clock of capture band b1, a trunk-side net of tap 3) lose up to 13.7 fF of coupling, so the earliest sink arrives 13.5 ps earlier. The fix, output nets kept off the clock nets in the base, needs a new base and was not tried.
-- The kit's antenna deck read layer by layer (`scripts/strict_antenna`, by hand; sign-off's own deck passes) gives one scan net, `u_line_buffer.capture_b3_q[13]` into the next capture register's scan input, a ratio of 201.83 against 200 on both revisions, and no net over 220. Release 1.1 had two nets over 200, the worst `A_ADDR[0]` of bank a3 at 243.79, which the bank diodes cured. Two attempts are recorded (`runs/17_antenna_margin.rst`, `runs/19_clean_signoff.rst`).
+- Release 1.2's ECO revision moves its clock skew 12 ps at the slow corner against the 10 ps allowed, and its base has one net at 201.83 in the layer-by-layer antenna reading (`scripts/strict_antenna`, by hand; sign-off's own deck passes). Both are met after the release (above), but not yet in a signed-off release.
+- The post-route stage's diode does not always lower a gate's layer-by-layer reading: in the probe P4 one gate read 193.66 before its diode and 194.07 after (`runs/20`). Where the router joins such a diode was not traced.
+- In the post-route stage the router moved one trunk balance net (`clock_balance_net_21115728`) while the clock nets' rules were off; it keeps the router's wire at the default width, which the final extraction times (`runs/21`).
 - Three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` argues each unobservable at the ports from the RTL, and `make check-mutant-walk` walks the blank counter for the second. The command's proof did not decide them, and no other proof was run.
 - The sign-off decks do not check density. The kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (table in `doc/integration.rst`), so the top must fill over the block.
 - Spare clusters spread when legalized. One cluster's centre moved 30 um in a trial placement, and the largest distance to a cluster (234.0 um) leaves 16 um under the 250 um rule.
