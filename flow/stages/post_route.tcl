@@ -62,12 +62,12 @@ proc wire_paths {wire} {
   return [lsort -unique $items]
 }
 
-proc free_rule_nets {tag} {
+proc free_rule_nets {tag {kept {}}} {
   set block [ord::get_db_block]
   set freed {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {$rule eq "NULL" || [$net getWire] eq "NULL" || [$rule getName] in $kept} continue
     set saved [odb::dbWire_create $block]
     $saved append [$net getWire]
     dict set freed $net [list $rule $saved [wire_paths [$net getWire]]]
@@ -249,6 +249,20 @@ detailed_route -droute_end_iter 20 \
 # OpenROAD's own reading, as after detailed routing
 antenna_rounds post_route $report_dir/12_post_route.drc.rpt
 check_antennas -report_file $report_dir/12_post_route.antenna.rpt
+restore_rule_nets post_route $freed_routes
+
+# The saved trunk wires are twice as wide as the ones that the router saw,
+# and a new route kept only the default spacing to one of them (2 Metal4
+# spaces against clock_tap_0_net, runs/21). So the router runs once more
+# with the trunk-rule nets held as the ECO holds them, whose obstructions
+# from Metal3 up have the full width, and the branch nets free as above: it
+# takes up a net that lies too near an obstruction. The ECO revision,
+# routed the same way from that base, passed the routing check.
+set freed_routes [free_rule_nets post_route clock_trunk]
+set held_routes [hold_rule_nets post_route]
+detailed_route -droute_end_iter 20 \
+  -output_drc $report_dir/12_post_route.drc.rpt -save_guide_updates -verbose 1
+release_rule_nets post_route $held_routes
 restore_rule_nets post_route $freed_routes
 
 filler_placement $fill_cells
