@@ -132,3 +132,27 @@ Third run, base::
     179.11  Metal3  SCE of bn_data[9], net net14733
     PASS strict_antenna: no gate over 200, highest 182.04
 
+Third run, ECO revision::
+
+    PASS strict_antenna: no gate over 200, highest 182.04
+    (the same three nets as the base)
+
+Sign-off of the third run: the base revision failed ``routing`` on two
+Metal4 spaces, and every other check that had reported when this was
+written passed on both revisions (``routing`` passed on the ECO revision)::
+
+    FAIL  routing      5 of 6 items passed, 470 s
+            fail rules/Metal_Spacing/Metal4: 2 in .../routing/violations.txt: clock_tap_0_net and net14368 at 438.910 388.800 um, clock_tap_0_net and net14368 at 438.910 394.160 um
+
+``net14368`` gained a strict-antenna diode in the post-route stage and was
+routed again. The router saw ``clock_tap_0_net`` with its rule off, at the
+default width, and kept the default spacing to it; the saved double-width
+wire then put back came nearer than that. The ECO revision, whose router
+holds the trunk nets as full-width obstructions, took ``net14368`` up and
+passed.
+
+Fix (commit ``91f8078``): after the put-back, the stage routes once more
+with the trunk-rule nets held as the ECO holds them and the branch nets
+free. A fourth run of that commit was started in a copy of this build
+(stages up to routing reused by content).
+
