@@ -20,15 +20,15 @@ Release 1.2 is commit `1acb6c4`. Its base revision is **signed off**. Its ECO re
 | 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.2 | `1acb6c4` | 2026-12-21 | spare-cell clusters, the flow's timing and extraction at sign-off's RC, diodes at the bank address and enable pins; both revisions rebuilt, the clean run of `runs/19_clean_signoff.rst`. Own checks all pass but the ECO's clock comparison (`eco_clock`, open) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 
-### After release 1.2: both open items met, sign-off of the rebuild in progress
+### After release 1.2: both open items met, the base not yet signed off again
 
-Commits `d497418` to `4457f15` change the base's routing and add a stage after routing; the RTL, outline and targets are unchanged. What they gained, from the probes of `runs/20_clock_branch_probes.rst` and the run of `runs/21_clean_signoff.rst` (third run, in the build of a clean run, rebuilt from the new stage on):
+Commits `d497418` to `91f8078` change the base's routing and add a stage after routing; the RTL, outline and targets are unchanged. What they gained, from the probes of `runs/20_clock_branch_probes.rst` and the runs of `runs/21_clean_signoff.rst`:
 
-- The clock's branch nets (clock nets that drive only clock buffers and gates) route at twice the spacing on Metal4 and Metal5 (rule `clock_branch`), and the ECO holds them like the trunk. The ECO's clock comparison now passes: insertion 2.632 ns and skew 0.410 ns at slow, 1.151 ns and 0.166 ns at fast, the same before and after the ECO to the picosecond (release 1.2: skew +12.0 ps).
-- A post-route stage (`flow/stages/post_route.tcl`) repairs hold on the routed database's own extraction (flow figure at fast -0.010 to +0.032 ns) and puts a diode beside each of 40 gate pins that the kit's antenna deck read layer by layer puts at 180 or more. That reading, by hand on the rebuilt base GDS, now gives 182.04 at most (release 1.2: 201.83).
-- Flow figures of the rebuilt base: setup +0.429 ns, hold +0.032 ns; ECO revision: the same clock, 264 cells disturbed (0.81%).
+- The clock's branch nets (clock nets that drive only clock buffers and gates) route at twice the spacing on Metal4 and Metal5 (rule `clock_branch`), and the ECO holds them like the trunk. The ECO's clock comparison passes: insertion 2.632 ns and skew 0.410 ns at slow, 1.151 ns and 0.166 ns at fast, the same before and after the ECO to the picosecond (release 1.2: skew +12.0 ps). Row `eco_clock` has left `signoff/pending`.
+- A post-route stage (`flow/stages/post_route.tcl`) repairs hold on the routed database's own extraction (flow figure at fast from -0.010 to +0.032 ns) and puts a diode beside each of 40 gate pins that the kit's antenna deck read layer by layer puts at 180 or more. That reading, by hand on both GDS of the third run, gives 182.04 at most on each revision (release 1.2: 201.83). Row `strict_antenna` has left `signoff/pending`.
+- Flow figures of the third run's base: hold +0.032 ns at every corner; ECO revision: the same clock, 165 added, 33 moved, 66 removed (264 disturbed, 0.81%).
 
-The first clean run of `d497418` failed sign-off on both revisions with three shorts and three Metal2 spaces that the new stage made against clock nets it held as the ECO does (`runs/21`); the stage now routes with those nets' rules off. The sign-off verdicts of the rebuild were not in when this was written: until they are, nothing after release 1.2 is signed off, and no clean run from an empty folder of the current commit has been made.
+Sign-off has not passed since release 1.2. The clean run of `d497418` failed `routing`, `lvs` and `drc` on both revisions: three shorts and three Metal2 spaces between clock nets that the new stage held as the ECO does and nets that it routed again. Rebuilt in the same build from the new stage on (`57d7ba4`, then `4457f15`), the base failed `routing` on two Metal4 spaces against a restored double-width trunk wire, while the ECO revision passed `routing` and every other check that had reported when this was written. The fix, `91f8078` (a second route with the trunk held as full-width obstructions), is in a run that had not finished when this was written. No clean run from an empty folder of the current commit has been made, and no release follows 1.2.
 
 Release 1.1 stays at its commit. Release 1.2 puts into the base layers what a metal-only change could no longer mend: 33 spare-cell clusters (462 cells, every standard cell within 234.0 um of one, `doc/spares.rst`), timing and extraction in the flow with the RC that sign-off uses at each corner (`flow/lib/rc.tcl`), and a diode beside every bank address and enable pin. The RTL, outline and targets are unchanged.
 
