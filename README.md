@@ -34,7 +34,7 @@ Release 1.1 stays at its commit. Release 1.2 puts into the base layers what a me
 
 One clean `make signoff SIGNOFF_FLAGS=--record` of commit `8c3a023`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed` (`runs/19_clean_signoff.rst`, 2 hours 23 minutes). Of its own checks, the floorplan and spare rules, scan shift and reset passed on both revisions. Clock insertion and skew failed on both through a fault of `scripts/clock_report.tcl`, which counted the spare flops' tied clock pins as unreached sinks; fixed at `8105d9e`, it passed on the same databases. The ECO's clock comparison failed as above. A first clean run of the same work (`runs/18_spares_rc_first_run.rst`) had stopped on that comparison before sign-off, which is why it is now an own check of its own.
 
-CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `5586356`, the commit that names release 1.2 (6 passed, 0 failed, 15 minutes), and before that at `c2343ce`.
+CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `d497418`, the first commit after release 1.2 (6 passed, 0 failed, 14 minutes), and before that at `5586356` and `c2343ce`. The commits after `d497418` change the post-route stage, which CI does not run, and the records.
 
 The base revision is the one the output packer's current floorplan selects. The ECO revision replaces it when the next stepping's floorplan, with the packer east of the block, is approved (`doc/integration.rst`).
 
