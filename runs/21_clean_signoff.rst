@@ -137,9 +137,15 @@ Third run, ECO revision::
     PASS strict_antenna: no gate over 200, highest 182.04
     (the same three nets as the base)
 
-Sign-off of the third run: the base revision failed ``routing`` on two
-Metal4 spaces, and every other check that had reported when this was
-written passed on both revisions (``routing`` passed on the ECO revision)::
+Sign-off of the third run::
+
+    SIGNOFF FAIL izola_rms (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS izola_rms_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO revision's figures: setup +0.629 ns, hold +0.032 ns, power
+64.85 mW, ``eco_disturbed_pct`` 0.708. ``lvs`` passed on both revisions.
+The base failed on one place, as ``routing`` and as ``drc`` (M4.b and M4.e
+at 438.91, 394.16 um)::
 
     FAIL  routing      5 of 6 items passed, 470 s
             fail rules/Metal_Spacing/Metal4: 2 in .../routing/violations.txt: clock_tap_0_net and net14368 at 438.910 388.800 um, clock_tap_0_net and net14368 at 438.910 394.160 um
@@ -154,5 +160,17 @@ passed.
 Fix (commit ``91f8078``): after the put-back, the stage routes once more
 with the trunk-rule nets held as the ECO holds them and the branch nets
 free. A fourth run of that commit was started in a copy of this build
-(stages up to routing reused by content).
+(stages up to routing reused by content). Its post-route stage::
+
+    post_route: 615 nets with a non-default rule back under it, 614 with their saved wires, 1 as the router moved them: clock_balance_net_21115728 (clock_trunk)
+    post_route: 368 nets with a non-default rule routed with the rule off
+    post_route: 248 nets with a non-default rule held
+    post_route: 2328 obstructions stand in for the held nets
+    [INFO DRT-0199]   Number of violations = 2.      (first pass of the second route)
+    [INFO DRT-0199]   Number of violations = 0.
+    post_route: 368 nets with a non-default rule back under it, 368 with their saved wires, 0 as the router moved them
+
+Its sign-off had not finished when this record was written; the own
+checks of the third run had not finished either. ``runs/signoff.csv`` is
+still that of ``runs/19``, because this run's base failed.
 
