@@ -30,4 +30,4 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 20_clock_branch_probes.rst (P4),"post-route stage on P1 (hold repair and strict diodes): hold +0.032 ns, strict 194.07, eco_clock passes",eco,22792,32670,,0.409,0.000,0.032,0,,4536.96 x 910.98,
 21_clean_signoff.rst (first run),"clean make signoff --record of d497418: SIGNOFF FAIL on both (3 shorts, 3 Metal2 spaces from the post-route stage's held clock nets); eco_clock passes, strict antenna 194.07",sign-off,22792,32670,0.627,0.409,0.000,0.032,0,6,4536.96 x 910.98,
 21_clean_signoff.rst (second run),"post-route stage routes with the clock nets' rules off (57d7ba4): stopped on a moved trunk balance net",post-route,22792,,,,,,,,4536.96 x 910.98,
-21_clean_signoff.rst (third run),"post-route stage keeps moved clock nets (4457f15), rebuilt from the stage: izola_rms_eco SIGNOFF PASS 30; izola_rms FAIL routing and drc (one Metal4 space against a restored wide trunk wire); strict antenna 182.04 on both",sign-off,22792,32669,0.629,0.429,0.000,0.032,0,2,4536.96 x 910.98,
+21_clean_signoff.rst (third run),"post-route stage keeps moved clock nets (4457f15), rebuilt from the stage: izola_rms_eco SIGNOFF PASS 30; izola_rms FAIL routing and drc (one Metal4 space against a restored wide trunk wire); strict antenna 182.04 on both",sign-off,22792,32669,0.623,0.429,0.000,0.032,0,2,4536.96 x 910.98,
