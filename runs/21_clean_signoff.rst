@@ -170,7 +170,22 @@ free. A fourth run of that commit was started in a copy of this build
     [INFO DRT-0199]   Number of violations = 0.
     post_route: 368 nets with a non-default rule back under it, 368 with their saved wires, 0 as the router moved them
 
-Its sign-off had not finished when this record was written; the own
-checks of the third run had not finished either. ``runs/signoff.csv`` is
-still that of ``runs/19``, because this run's base failed.
+The second route reported no violation from its first pass on, so it
+left the place alone. Sign-off of the fourth run, as far as it had
+reported when this record was written::
+
+    FAIL  routing      5 of 6 items passed, 454 s
+            fail rules/Metal_Spacing/Metal4: 2 in .../routing/violations.txt: clock_tap_0_net and net14368 at 438.910 388.800 um, clock_tap_0_net and net14368 at 438.910 394.160 um
+
+The fix did not work: the router, with ``clock_tap_0_net`` held as an
+obstruction of its full width, found no violation at the place where
+sign-off finds the two Metal4 spaces (M4.b 0.21 um, and M4.e 0.24 um
+beside a wide line). Why it does not see them was not found. In the ECO
+stage, which destroys the wires of the nets it changes before routing, the
+router routed around the same wire cleanly. The next attempt is to destroy,
+before the second route, the wires of every net that the first route made,
+so that they are routed afresh against the held trunk. The fourth run's
+``drc``, its ECO revision's sign-off and its own checks had not reported
+when this record was written. ``runs/signoff.csv`` is still that of
+``runs/19``, because the base failed in every run of this record.
 

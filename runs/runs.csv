@@ -31,3 +31,4 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 21_clean_signoff.rst (first run),"clean make signoff --record of d497418: SIGNOFF FAIL on both (3 shorts, 3 Metal2 spaces from the post-route stage's held clock nets); eco_clock passes, strict antenna 194.07",sign-off,22792,32670,0.627,0.409,0.000,0.032,0,6,4536.96 x 910.98,
 21_clean_signoff.rst (second run),"post-route stage routes with the clock nets' rules off (57d7ba4): stopped on a moved trunk balance net",post-route,22792,,,,,,,,4536.96 x 910.98,
 21_clean_signoff.rst (third run),"post-route stage keeps moved clock nets (4457f15), rebuilt from the stage: izola_rms_eco SIGNOFF PASS 30; izola_rms FAIL routing and drc (one Metal4 space against a restored wide trunk wire); strict antenna 182.04 on both",sign-off,22792,32669,0.623,0.429,0.000,0.032,0,2,4536.96 x 910.98,
+21_clean_signoff.rst (fourth run),"second route with the trunk held (91f8078), copy of the build: izola_rms routing fails on the same two Metal4 spaces (router saw none); drc and ECO not in at the record",sign-off,22792,,,,,,,2,4536.96 x 910.98,

@@ -20,7 +20,7 @@ Release 1.2 is commit `1acb6c4`. Its base revision is **signed off**. Its ECO re
 | 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.2 | `1acb6c4` | 2026-12-21 | spare-cell clusters, the flow's timing and extraction at sign-off's RC, diodes at the bank address and enable pins; both revisions rebuilt, the clean run of `runs/19_clean_signoff.rst`. Own checks all pass but the ECO's clock comparison (`eco_clock`, open) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 
-### After release 1.2: both open items met, the base not yet signed off again
+### After release 1.2: both open items met, the base not signed off again
 
 Commits `d497418` to `91f8078` change the base's routing and add a stage after routing; the RTL, outline and targets are unchanged. What they gained, from the probes of `runs/20_clock_branch_probes.rst` and the runs of `runs/21_clean_signoff.rst`:
 
@@ -28,7 +28,7 @@ Commits `d497418` to `91f8078` change the base's routing and add a stage after r
 - A post-route stage (`flow/stages/post_route.tcl`) repairs hold on the routed database's own extraction (flow figure at fast from -0.010 to +0.032 ns) and puts a diode beside each of 40 gate pins that the kit's antenna deck read layer by layer puts at 180 or more. That reading, by hand on both GDS of the third run, gives 182.04 at most on each revision (release 1.2: 201.83). Row `strict_antenna` has left `signoff/pending`.
 - Flow figures of the third run's base: hold +0.032 ns at every corner; ECO revision: the same clock, 165 added, 33 moved, 66 removed (264 disturbed, 0.81%).
 
-Sign-off has not passed since release 1.2. The clean run of `d497418` failed `routing`, `lvs` and `drc` on both revisions: three shorts and three Metal2 spaces between clock nets that the new stage held as the ECO does and nets that it routed again. Rebuilt in the same build from the new stage on (`57d7ba4`, then `4457f15`), the ECO revision gave `SIGNOFF PASS izola_rms_eco: 30 passed`, and the base `SIGNOFF FAIL izola_rms (not signed off): 27 passed; failed: routing, drc`, on one place where a new route kept only the default spacing to a restored double-width trunk wire (M4.b, M4.e). The fix, `91f8078` (a second route with the trunk held as full-width obstructions, which cleared two router violations there), is in a run that had not finished when this was written. No clean run from an empty folder of the current commit has been made, and no release follows 1.2.
+Sign-off has not passed since release 1.2. The clean run of `d497418` failed `routing`, `lvs` and `drc` on both revisions: three shorts and three Metal2 spaces between clock nets that the new stage held as the ECO does and nets that it routed again. Rebuilt in the same build from the new stage on (`57d7ba4`, then `4457f15`), the ECO revision gave `SIGNOFF PASS izola_rms_eco: 30 passed`, and the base `SIGNOFF FAIL izola_rms (not signed off): 27 passed; failed: routing, drc`, on one place where a new route kept only the default spacing to a restored double-width trunk wire (M4.b, M4.e). The attempted fix, `91f8078` (a second route with the trunk held as full-width obstructions), did not clear the place: in its run the base failed `routing` again on the same two Metal4 spaces, because the router found no violation there (`runs/21`). The base of the current commit is therefore not signed off. No clean run from an empty folder of the current commit has been made, and no release follows 1.2.
 
 Release 1.1 stays at its commit. Release 1.2 puts into the base layers what a metal-only change could no longer mend: 33 spare-cell clusters (462 cells, every standard cell within 234.0 um of one, `doc/spares.rst`), timing and extraction in the flow with the RC that sign-off uses at each corner (`flow/lib/rc.tcl`), and a diode beside every bank address and enable pin. The RTL, outline and targets are unchanged.
 
