@@ -255,9 +255,9 @@ restore_rule_nets post_route $freed_routes
 # and a new route kept only the default spacing to one of them (2 Metal4
 # spaces against clock_tap_0_net, runs/21). So the router runs once more
 # with the trunk-rule nets held as the ECO holds them, whose obstructions
-# from Metal3 up have the full width, and the branch nets free as above: it
-# takes up a net that lies too near an obstruction. The ECO revision,
-# routed the same way from that base, passed the routing check.
+# from Metal3 up have the full width, and the branch nets free as above,
+# meant to take up a net that lies too near an obstruction. In runs/21 it
+# found no violation there and left the two spaces: this does not work yet.
 set freed_routes [free_rule_nets post_route clock_trunk]
 set held_routes [hold_rule_nets post_route]
 detailed_route -droute_end_iter 20 \
