@@ -53,7 +53,7 @@ $(STAMP_DIR)/$(1).in: $(3) $(4) FORCE
 	$$(call hash_inputs,$(3) $(FLOW_COMMON) $(FLOW_DIR)/stages/$(2).tcl $(4))
 
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1).in
-	$(OPENROAD) $(FLOW_DIR)/stages/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^(scan|chains|clock|floorplan|route|outputs|keep_with_loads|antenna|post_route):|: worst setup|: both clocks|GRT-0096|Total wire length|DRT-0199|Found .* net violations" || true; }
+	$(OPENROAD) $(FLOW_DIR)/stages/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^(scan|chains|clock|floorplan|route|outputs|keep_with_loads|antenna|post_route|trunk_space):|: worst setup|: both clocks|GRT-0096|Total wire length|DRT-0199|Found .* net violations" || true; }
 endef
 
 $(eval $(call openroad_stage,2_scan,scan,$(BUILD_DIR)/synth.v,))
@@ -66,8 +66,9 @@ $(eval $(call openroad_stage,8_stitch,stitch,$(BUILD_DIR)/7_detail_place.odb,$(B
 $(eval $(call openroad_stage,9_cts,cts,$(BUILD_DIR)/8_stitch.odb,$(BLOCK_DIR)/clock.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
 $(eval $(call openroad_stage,10_global_route,global_route,$(BUILD_DIR)/9_cts.odb,$(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
 $(eval $(call openroad_stage,11_route,detail_route,$(BUILD_DIR)/10_global_route.odb,$(BLOCK_DIR)/route.tcl))
-$(eval $(call openroad_stage,12_post_route,post_route,$(BUILD_DIR)/11_route.odb,$(BLOCK_DIR)/route.tcl $(BUILD_DIR)/11_route.antenna.txt $(CONSTRAINTS)))
-$(eval $(call openroad_stage,final,final,$(BUILD_DIR)/12_post_route.odb,$(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
+$(eval $(call openroad_stage,12_post_route,post_route,$(BUILD_DIR)/11_route.odb,$(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/rule_nets.tcl $(BUILD_DIR)/11_route.antenna.txt $(CONSTRAINTS)))
+$(eval $(call openroad_stage,13_trunk_space,trunk_space,$(BUILD_DIR)/12_post_route.odb,$(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/rule_nets.tcl $(CONSTRAINTS)))
+$(eval $(call openroad_stage,final,final,$(BUILD_DIR)/13_trunk_space.odb,$(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
 
 -include flow/eco.mk flow/views.mk
 

@@ -302,7 +302,7 @@ Routing and repair after routing
 
 Signals route on Metal2 to Metal5; the clock trunk, balance and branch nets on Metal4 and Metal5 under the rules given under clocks. Antenna protection comes in three layers. A diode stands beside every line and gain bank address and enable pin that logic drives, placed at global route whatever the route. OpenROAD's repair then works on the global routes and, in up to three rounds, on the detailed ones. OpenROAD credits a gate with its driver wherever the two join, but the kit's antenna deck read layer by layer (``scripts/strict_antenna``) counts a driver or diode only from the layer at which it joins the gate. So the routed database is streamed and read that way, and every gate pin at a ratio of 180 or more (a tenth under the limit of 200) gets a diode beside it in a stage after routing.
 
-The same stage repairs hold once more, on the routed database's own extraction with sign-off's RC at each corner, to a margin of 0.03 ns, because routing and its coupling take up to 60 ps of the 0.05 ns margin that global route leaves. Only the nets that this stage changes are routed again. The clock nets with a rule stay on their pins and wires with the rule off while the router runs, since held as in the ECO revision their lower shapes were left open to new routes (three shorts in the first clean run, ``runs/21``). Afterwards each gets its saved wire and rule back, but a net that the router moved keeps the router's wire at the default width and is named in the log. A second route then holds the trunk-rule nets as the ECO does, full width from Metal3 up, meant to move any new route that stays within the default spacing of a restored double-width wire; in ``runs/21`` it found no violation and left such a place (two Metal4 spaces) as it was, so the base of this flow fails sign-off's ``routing`` and ``drc`` there.
+The same stage repairs hold once more, on the routed database's own extraction with sign-off's RC at each corner, to a margin of 0.03 ns, because routing and its coupling take up to 60 ps of the 0.05 ns margin that global route leaves. Only the nets that this stage changes are routed again. The clock nets with a rule stay on their pins and wires with the rule off while the router runs, since held as in the ECO revision their lower shapes were left open to new routes (three shorts in the first clean run, ``runs/21``). Afterwards each gets its saved wire and rule back, but a net that the router moved keeps the router's wire at the default width and is named in the log. The router reads a routed wire at its layer's default width whatever rule the net has, so with the rules off it reads the 0.4 um trunk wires at 0.2 um and may put a new route on the next track, 0.18 um from the real wire once that is put back (two Metal4 spaces in ``runs/21``). A stage of its own, ``13_trunk_space`` (``flow/stages/trunk_space.tcl``), therefore finds every signal net with a Metal4 or Metal5 shape within the trunk rule's spacing (0.42 um) of a trunk wire at its real width, destroys its wires and routes it again with the trunk-rule nets held as the ECO holds them, as obstructions of their full width from Metal3 up. It runs in a session of its own because the router reads the database once a session and afterwards takes up changed nets and cells but not new obstructions: a second route inside the post-route session passed through the obstructions (``runs/22``). The stage then places the fillers.
 
 ECO revision
 ------------

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/flow.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
 
-load_stage 12_post_route
+load_stage 13_trunk_space
 set ::clock_tree_built 1
 read_constraints
 

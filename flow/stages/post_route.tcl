@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/flow.tcl
+source $::env(FLOW_DIR)/lib/rule_nets.tcl
 
 # post-route repair
 # Two things are mended on the routed database, with only the nets they
@@ -21,90 +22,6 @@ source $::env(FLOW_DIR)/lib/flow.tcl
 # (runs/17 to runs/19). The make recipe takes that reading of the routed
 # database into 11_route.antenna.txt, and every gate pin from
 # strict_diode_floor, a tenth under the limit, gets a diode beside it.
-
-# freed nets
-# Where the routes change only around a few cells, as after the post-route
-# repair of the base, the held nets' shapes below Metal3 that
-# hold_rule_nets leaves out are a risk of their own: new routes ran through
-# them (3 shorts and 3 Metal2 spaces, runs/21). There, each net with a
-# non-default rule instead stays on its pins and wires with the rule taken
-# off, so the router sees every shape of it. The router keeps such a net's
-# shapes and writes them back without the rule; free_rule_nets saves each
-# wire, and restore_rule_nets puts the saved wire and the rule back after
-# routing; a net that the router moved keeps its new wire and is named.
-
-# A wire's paths and vias, without widths: layer and end points of each
-# segment, via name and place.
-proc wire_paths {wire} {
-  set items {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set last {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT} {
-      set layer [[$decoder getLayer] getName]
-      set last {}
-    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      lappend items [list via [$via getName] {*}$last]
-      set layer [expr {[[$via getTopLayer] getName] eq $layer ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] && $point ne $last} {
-        lappend items [list $layer {*}[lsort -integer [list [lindex $last 0] [lindex $point 0]]] {*}[lsort -integer [list [lindex $last 1] [lindex $point 1]]]]
-      }
-      set last $point
-    }
-  }
-  return [lsort -unique $items]
-}
-
-proc free_rule_nets {tag {kept {}}} {
-  set block [ord::get_db_block]
-  set freed {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$net getWire] eq "NULL" || [$rule getName] in $kept} continue
-    set saved [odb::dbWire_create $block]
-    $saved append [$net getWire]
-    dict set freed $net [list $rule $saved [wire_paths [$net getWire]]]
-    $net setNonDefaultRule NULL
-  }
-  puts "$tag: [dict size $freed] nets with a non-default rule routed with the rule off"
-  return $freed
-}
-
-# A net that the router did not move gets its saved wire back, which for
-# the trunk rule restores the double width. A net that it moved keeps the
-# router's wire, drawn at the default width and clear of every other net,
-# and is named: on a trunk-rule net that leaves the moved segments at the
-# default width, which the final stage's extraction and clock report then
-# time. A net that the router left unrouted stops the stage.
-proc restore_rule_nets {tag freed} {
-  set unrouted {}
-  set moved {}
-  dict for {net entry} $freed {
-    lassign $entry rule saved paths
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      lappend unrouted [$net getName]
-    } elseif {[wire_paths $wire] eq $paths} {
-      odb::dbWire_destroy $wire
-      $saved attach $net
-    } else {
-      odb::dbWire_destroy $saved
-      lappend moved "[$net getName] ([$rule getName])"
-    }
-    $net setNonDefaultRule $rule
-  }
-  if {[llength $unrouted]} {
-    error "$tag: the router unrouted [llength $unrouted] nets with a non-default rule: [join [lrange $unrouted 0 4] {, }]"
-  }
-  puts "$tag: [dict size $freed] nets with a non-default rule back under it, [expr {[dict size $freed] - [llength $moved]}] with their saved wires, [llength $moved] as the router moved them: [join $moved {, }]"
-}
 
 load_stage 11_route
 set ::clock_tree_built 1
@@ -241,7 +158,7 @@ puts "post_route: $rerouted nets routed again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/12_post_route.congestion.rpt
 # The clock nets with a non-default rule stay connected and routed with
-# the rule off (free_rule_nets, flow/lib/reroute.tcl).
+# the rule off (free_rule_nets, flow/lib/rule_nets.tcl).
 set freed_routes [free_rule_nets post_route]
 detailed_route -droute_end_iter 20 \
   -output_drc $report_dir/12_post_route.drc.rpt -save_guide_updates -verbose 1
@@ -251,22 +168,7 @@ antenna_rounds post_route $report_dir/12_post_route.drc.rpt
 check_antennas -report_file $report_dir/12_post_route.antenna.rpt
 restore_rule_nets post_route $freed_routes
 
-# The saved trunk wires are twice as wide as the ones that the router saw,
-# and a new route kept only the default spacing to one of them (2 Metal4
-# spaces against clock_tap_0_net, runs/21). So the router runs once more
-# with the trunk-rule nets held as the ECO holds them, whose obstructions
-# from Metal3 up have the full width, and the branch nets free as above,
-# meant to take up a net that lies too near an obstruction. In runs/21 it
-# found no violation there and left the two spaces: this does not work yet.
-set freed_routes [free_rule_nets post_route clock_trunk]
-set held_routes [hold_rule_nets post_route]
-detailed_route -droute_end_iter 20 \
-  -output_drc $report_dir/12_post_route.drc.rpt -save_guide_updates -verbose 1
-release_rule_nets post_route $held_routes
-restore_rule_nets post_route $freed_routes
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
+# The new routes that lie within the trunk rule's spacing of a trunk wire
+# are routed again by the next stage (flow/stages/trunk_space.tcl), in a
+# session of its own; that stage places the fillers.
 save_stage 12_post_route
