@@ -32,3 +32,7 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 21_clean_signoff.rst (second run),"post-route stage routes with the clock nets' rules off (57d7ba4): stopped on a moved trunk balance net",post-route,22792,,,,,,,,4536.96 x 910.98,
 21_clean_signoff.rst (third run),"post-route stage keeps moved clock nets (4457f15), rebuilt from the stage: izola_rms_eco SIGNOFF PASS 30; izola_rms FAIL routing and drc (one Metal4 space against a restored wide trunk wire); strict antenna 182.04 on both",sign-off,22792,32669,0.623,0.429,0.000,0.032,0,2,4536.96 x 910.98,
 21_clean_signoff.rst (fourth run),"second route with the trunk held (91f8078), copy of the build: izola_rms routing fails on the same two Metal4 spaces (router saw none); drc and ECO not in at the record",sign-off,22792,,,,,,,2,4536.96 x 910.98,
+22_trunk_space.rst (P5a),"post-route router sees the trunk under a stand-in rule of its width: no trunk net moved; routing fails on 5 Metal4 spaces (width of a routed wire not read)",sign-off (routing only),22792,,,,,,,5,4536.96 x 910.98,
+22_trunk_space.rst (P5b),"stand-in of default width and 0.52 um spacing: 283 first-pass violations, 25 trunk nets moved; rejected at the stage",post-route,22792,,,,,,,,4536.96 x 910.98,
+22_trunk_space.rst (P5c),"second route in the post-route session with net14368 destroyed and the trunk held: routed through the obstructions; rejected at the database",post-route,22792,,,,,,,,4536.96 x 910.98,
+22_trunk_space.rst (P5d),"stage 13_trunk_space (6a9daa0): 1 net within the trunk spacing routed again in its own session; routing, lvs, antenna pass",sign-off (routing lvs antenna),22792,,,0.429,0.000,0.032,0,0,4536.96 x 910.98,
