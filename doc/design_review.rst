@@ -121,7 +121,7 @@ The ECO revision's plan (the specification's output register places and its ECO 
      - Each register drives the first 500 um itself. An X1 flop at about 1.8 ns/mm would take about 0.9 ns there and give the first repeater a 2.5 to 3 ns transition (estimate), over the slew limit.
      - none
      - No change to the edits. The base revision's repair left every output register an ``sg13g2_sdfrbpq_2``. In the routed ECO revision the first repeater sees at most 0.351 ns of slew at the slow corner (limit 2.5 ns), and clock to first repeater takes 0.52 ns on ``pix_out_data[29]``.
-     - ``func_eco`` timing of the routed ECO revision, extracted; sign-off check ``electrical`` on the ECO revision, passed in ``runs/16_clean_signoff.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed``) and before that in ``runs/15_eco_routing.rst``
+     - ``func_eco`` timing of the routed ECO revision, extracted; sign-off check ``electrical`` on the ECO revision, passed in ``runs/15_eco_routing.rst``, ``runs/16_clean_signoff.rst`` and the clean run of ``runs/22_trunk_space.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed``)
    * - E6
      - The disturbed count left out removed cells and any diodes that antenna repair adds, and gave no bound on them.
      - minor
@@ -131,12 +131,12 @@ The ECO revision's plan (the specification's output register places and its ECO 
      - Rerouting could take up clock wires beside the new nets, and the plan defined no check of the clock wires or of insertion delay and skew after the ECO.
      - serious
      - Confirmed on the routed base: the detailed router took up all 233 trunk and balance nets (non-default rule), moved 17 of them, and shifted sinks by up to 0.163 ns (skew 0.355 to 0.438 ns slow). With the rule off it kept their shapes but wrote 194 of them back at the default width. The script first took the rule off while the router ran and put each net's own wire and rule back afterwards, but new routes then kept only the default spacing from the restored wide trunk, and the ECO sign-off of ``runs/14_release_run.rst`` failed on nine Metal5 spaces. While the router runs the held nets are now taken off their pins and wires, and obstructions of their exact shapes from Metal3 up stand in for them. The script stops on any clock wire that differs from the base, and when the latest arrival or the skew over both clocks moves more than 10 ps at either corner. Once the flow extracted with sign-off's RC (``runs/18``, ``runs/19``), the slow skew moved +12.0 ps with every clock wire unchanged: the base's output wires, which the ECO takes up, had coupled up to 13.7 fF into branch nets of the tree. The branch nets (clock nets that drive only clock buffers and gates) now route at twice the spacing on Metal4 and Metal5 (rule ``clock_branch``) and are held through the ECO's routing like the trunk; the largest coupling that a clock net loses fell to 3.6 fF (``runs/20``).
-     - ``flow/stages/eco.tcl`` on the routed base: clock wires changed 0, insertion and skew within 1 ps at both corners; sign-off ``frozen`` (``clock_tree``). With the branch rule, the clean run of ``runs/21_clean_signoff.rst``: clock wires changed 0, skew +0.0 ps and insertion +0.0 ps at both corners (``make check-clock-frozen-eco``)
+     - ``flow/stages/eco.tcl`` on the routed base: clock wires changed 0, insertion and skew within 1 ps at both corners; sign-off ``frozen`` (``clock_tree``). With the branch rule, the runs of ``runs/21_clean_signoff.rst`` and the clean run of ``runs/22_trunk_space.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed``, ``frozen`` ``clock_tree`` 0 changes): clock wires changed 0, insertion +0.0 ps and skew +0.0 ps at both corners (``make check-clock-frozen-eco``)
    * - E8
      - An output register's net may also feed the next flop's scan input. If the repeaters took every load of that net, the scan chain would pass through 2.6 mm of repeaters and the port buffer.
      - note
      - The script already moved only the port buffer's input behind the repeater chain. The specification now says so: the register's net keeps its other loads (the scan input of the next flop on every output in the routed base).
-     - every register net of the routed ECO revision holds the first repeater and one scan input; sign-off check ``equiv`` against the base revision's final netlist and ``scripts/scan_shift`` on the ECO netlist, both passed in ``runs/16_clean_signoff.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed`` and ``PASS scan_shift: 8 chains, 4778 flops, lengths 186 to 656, every bit in place``)
+     - every register net of the routed ECO revision holds the first repeater and one scan input; sign-off check ``equiv`` against the base revision's final netlist and ``scripts/scan_shift`` on the ECO netlist, both passed in ``runs/16_clean_signoff.rst`` and in the clean run of ``runs/22_trunk_space.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed`` and ``PASS scan_shift: 8 chains, 4778 flops, lengths 186 to 656, every bit in place``)
    * - E9
      - The east-edge pin order is an assumption, since the top-level owner has not approved the next stepping's floorplan, and the plan gave no fallback for another order.
      - minor
@@ -146,7 +146,7 @@ The ECO revision's plan (the specification's output register places and its ECO 
      - The pins at y 395.22 um and up lie on a 0.42 um Metal3 grid, but the plan did not name the track definition that the flow uses.
      - note
      - The floorplan's ``make_tracks`` sets Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the die origin, and Metal3 is horizontal, so every pin centre lies on a track (395.22 um is track 941). Both documents now say so.
-     - ``flow/izola_rms/floorplan.tcl``; sign-off checks ``routing`` and ``lvs`` on the ECO revision, passed in ``runs/15_eco_routing.rst`` and ``runs/16_clean_signoff.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed``). In ``runs/14_release_run.rst`` ``lvs`` passed and ``routing`` failed on the nine Metal5 spaces of E7
+     - ``flow/izola_rms/floorplan.tcl``; sign-off checks ``routing`` and ``lvs`` on the ECO revision, passed in ``runs/15_eco_routing.rst``, ``runs/16_clean_signoff.rst`` and the clean run of ``runs/22_trunk_space.rst`` (``SIGNOFF PASS izola_rms_eco: 30 passed``). In ``runs/14_release_run.rst`` ``lvs`` passed and ``routing`` failed on the nine Metal5 spaces of E7
    * - E11
      - The plan gave neither the channel's extent nor the bank halo, nor the routing demand at a cut east of slot 2, where the capture wires of slots 3 and 4 share the tracks.
      - note

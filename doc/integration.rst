@@ -32,26 +32,26 @@ Power
 
 The supplies ``VDD`` and ``VSS`` are TopMetal1 stripes of the block, which run north to south over the core from y 22.46 to 888.52 um and are its supply pins. Each stripe is 4.0 um wide. The first ``VSS`` stripe lies at x 31.76 to 35.76 um and the first ``VDD`` stripe 10 um east of it. Each net repeats every 75.6 um, with 60 stripes per net (the last ``VDD`` stripe at x 4,502.16 to 4,506.16 um). The block uses no TopMetal2, which is left to the top. The top joins the stripes from its TopMetal2 grid with vias only, for example by a macro grid in OpenROAD with ``add_pdn_connect`` between TopMetal2 and TopMetal1.
 
-The specification allows 3% static drop per rail from the supply of the die to any cell, and the drops of the top grid and of the block grid add. The share of the block is its own drop with the supply held at its TopMetal1 pins, at the power of the workload run, as the sign-off check ``ir`` measures it. The top grid may use the rest of the 3%. The figures below come from the sign-off runs of ``runs/14_release_run.rst`` (worst static drop, ideal supplies at the 60 TopMetal1 pin shapes of each net).
+The specification allows 3% static drop per rail from the supply of the die to any cell, and the drops of the top grid and of the block grid add. The share of the block is its own drop with the supply held at its TopMetal1 pins, at the power of the workload run, as the sign-off check ``ir`` measures it. The top grid may use the rest of the 3%. The figures below come from the sign-off runs of the clean run in ``runs/22_trunk_space.rst`` (worst static drop, ideal supplies at the 60 TopMetal1 pin shapes of each net).
 
 ========= ==================================== ====================================
 rail      base revision, own drop              ECO revision, own drop
 ========= ==================================== ====================================
-``VDD``   0.64 mV (0.05%)                      0.63 mV (0.05%)
-``VSS``   0.74 mV (0.06%)                      0.74 mV (0.06%)
+``VDD``   0.66 mV (0.05%)                      0.66 mV (0.05%)
+``VSS``   0.75 mV (0.06%)                      0.75 mV (0.06%)
 ========= ==================================== ====================================
 
 Clocks
 ------
 
-``pix_clk`` (118 MHz) and ``cfg_clk`` (``pix_clk`` divided by two) must come from one source, with ``cfg_clk`` rising with every second ``pix_clk`` edge, because the block times the paths between them as synchronous with one ``pix_clk`` period. The top balances the clock pins of the block against both neighbours from the insertion delays below. The specification bounds the insertion delay at 3.0 ns and the skew at 0.6 ns at every corner. Each figure covers every register and SRAM clock pin of both clocks, midway between early and late arrival, as the clock report of the project gives it on the final database of each revision. The ECO does not touch the clock tree, so the two revisions must agree within the extraction. The figures come from ``scripts/clock_report.tcl`` on the final databases of ``runs/19_clean_signoff.rst``, with the parasitics that sign-off times at each corner (maximum RC at slow, minimum RC at fast); at the slow corner ``pix_clk`` spans 2.255 to 2.703 ns and ``cfg_clk`` 2.645 to 2.680 ns in the base revision.
+``pix_clk`` (118 MHz) and ``cfg_clk`` (``pix_clk`` divided by two) must come from one source, with ``cfg_clk`` rising with every second ``pix_clk`` edge, because the block times the paths between them as synchronous with one ``pix_clk`` period. The top balances the clock pins of the block against both neighbours from the insertion delays below. The specification bounds the insertion delay at 3.0 ns and the skew at 0.6 ns at every corner. Each figure covers every register and SRAM clock pin of both clocks, midway between early and late arrival, as the clock report of the project gives it on the final database of each revision. The ECO does not touch the clock tree, so the two revisions must agree within the extraction. The figures come from ``scripts/clock_report.tcl`` on the final databases of the clean run in ``runs/22_trunk_space.rst``, with the parasitics that sign-off times at each corner (maximum RC at slow, minimum RC at fast); at the slow corner ``pix_clk`` spans 2.222 to 2.632 ns and ``cfg_clk`` 2.585 to 2.619 ns in the base revision.
 
 =========== ==================================== ====================================
 corner      base revision, insertion and skew    ECO revision, insertion and skew
 =========== ==================================== ====================================
-slow        2.703 ns, 0.448 ns                   2.702 ns, 0.460 ns
-typical     1.725 ns, 0.276 ns                   1.724 ns, 0.283 ns
-fast        1.184 ns, 0.181 ns                   1.183 ns, 0.185 ns
+slow        2.632 ns, 0.410 ns                   2.632 ns, 0.411 ns
+typical     1.679 ns, 0.254 ns                   1.680 ns, 0.254 ns
+fast        1.151 ns, 0.166 ns                   1.151 ns, 0.166 ns
 =========== ==================================== ====================================
 
 Port budgets
@@ -107,7 +107,7 @@ TopMetal2  0%           25%       (no local rule; the top's layer)
 
 The deck was not run on the ECO revision, whose layout differs from the base only in 257 cells and 231 nets.
 
-The abstract carries no antenna values, so a net that the top routes to a pin of the block can break the antenna rule in the GDS while the antenna check of the top passes. The top must place an ``sg13g2_antennanp`` beside each input pin of the block and beside each gate that an output of the block drives, before global routing. Its GDS must be checked with an antenna deck that does not count a diode joined only through a higher metal. Such a deck (the kit's ``antenna.drc`` with a diode or driver counted only from the layer at which it joins the gate's net) was run outside sign-off on the base revision's ``final.gds`` of the clean build of ``17ec23e``. It flags two nets inside the block, which the kit's own deck in sign-off passes: the address input ``A_ADDR[0]`` of line bank ``u_line_buffer.u_bank_a3`` (net ``net14314``, shared with ``u_bank_b3``; cumulative ratio 243.8 from Metal4 up against 200, because its route rises to Metal5 for a 1.4 um jog, so the 193 um of Metal4 on the pin side join the driver only at Metal5; the SRAM alone passes the same deck) and the data input of ``u_xtalk.gain_q[8]`` (200.8 from Metal3 up). No net of a pin of the block is flagged. On the GDS of an earlier clean build (``runs/13_clean_run.rst``, before the buffers beside the macro inputs) the same deck flagged two other nets, at 200.5 (an input of line bank ``u_bank_a3``) and 200.2.
+The abstract carries no antenna values, so a net that the top routes to a pin of the block can break the antenna rule in the GDS while the antenna check of the top passes. The top must place an ``sg13g2_antennanp`` beside each input pin of the block and beside each gate that an output of the block drives, before global routing. Its GDS must be checked with an antenna deck that does not count a diode joined only through a higher metal. Such a deck (the kit's ``antenna.drc`` with a diode or driver counted only from the layer at which it joins the gate's net, ``scripts/strict_antenna``) was run outside sign-off on both ``final.gds`` of the clean run in ``runs/22_trunk_space.rst``: no gate of either revision is over 200, and the three highest nets are the same on both, 182.04 and 179.34 (the ``A1`` inputs of two capture multiplexers of line bank 4, Metal2) and 179.11 (the ``SCE`` input of ``bn_data[9]``, Metal3). The flow puts a diode beside each gate pin that this reading puts at 180 or more after routing, so a gate of the block can stand between 180 and 200 there. It lists 207 gates on 60 nets from a ratio of 150 on the base; whether a net of a pin of the block is among them was not read. Earlier builds, before those diodes, had nets over 200 in this reading (243.8 on an address input of line bank ``u_bank_a3`` in ``runs/16_clean_signoff.rst``, 201.83 on a scan input in release 1.2, ``runs/19_clean_signoff.rst``).
 
 The top also builds the TopMetal2 grid over the block and joins it to the TopMetal1 stripes, balances ``pix_clk`` and ``cfg_clk`` against the insertion delay of the block, and holds ``scan_en`` and ``scan_mode`` low outside test.
 

@@ -91,7 +91,198 @@ The search is not a spacing check: it finds nets within the rule's spacing
 its count is printed and not judged, since the router keeps only the
 layers' own spacing from an obstruction.
 
-Clean run: commit ``6a9daa0``
+Clean run: commit ``66d400d``
 -----------------------------
+
+Commit ``66d400d`` (the flow of ``6a9daa0``; ``66d400d`` adds only the
+probes' record) was cloned into an empty folder beside the locked limits,
+its ``build/`` linked to an empty folder under /var/cache, and
+``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` started at 10:15 and
+ended at 14:33 with exit code 0 (4 hours 18 minutes, 1 hour 37 minutes of
+it in the drc check of the two revisions side by side, with the CI run
+below and the strict antenna readings sharing the machine). It built both
+revisions and their views from synthesis on. The flow's lines reproduce
+probe P5d::
+
+    post_route: 303 gates in the strict reading, 40 gate pins from 180
+    post_route: 3 hold buffers and 40 diodes added
+    post_route: 33 nets routed again
+    post_route: 615 nets with a non-default rule back under it, 614 with their saved wires, 1 as the router moved them: clock_balance_net_21115728 (clock_trunk)
+    trunk_space: 32031 signal nets, 1 within the trunk rule's spacing of a trunk wire: net14368 (Metal4, near clock_tap_0_net at 438.620 388.700 um)
+    trunk_space: 248 nets with a non-default rule held
+    trunk_space: 368 nets with a non-default rule back under it, 368 with their saved wires, 0 as the router moved them:
+    trunk_space: after routing, 0 of them within the trunk rule's spacing:
+    12_final: worst setup 0.429 ns, tns 0.000 ns, worst hold 0.032 ns
+    12_final: both clocks corner slow insertion max 2.632 ns, skew 0.410 ns
+    12_final: both clocks corner fast insertion max 1.151 ns, skew 0.166 ns
+    eco: routed: cells added 165 (0 antenna diodes), resized 0, moved 33, removed 66 (33 antenna diodes); 264 disturbed, 0.81% of the base's 32669 standard cells
+    eco: nets rerouted 231
+    eco: spare cells 462 before, 462 after, moved or removed 0
+    eco: clock nets 1395, wires changed 0
+    eco: clock slow, insertion 2.632 ns (base 2.632), skew 0.410 ns (base 0.410), largest sink shift -0.0105 ns (u_line_buffer.capture_b1_q[27]$_DFF_PN0_/CLK)
+    eco: clock fast, insertion 1.151 ns (base 1.151), skew 0.166 ns (base 0.166), largest sink shift -0.0034 ns (u_line_buffer.capture_b1_q[36]$_DFF_PN0_/CLK)
+    PASS eco_clock: insertion and skew within 10 ps of the base at both corners
+    PASS views_clock_to_output: fast 1.558 ns, slow 3.700 ns (ratio 0.42)
+    PASS views_clock_to_output: fast 1.701 ns, slow 4.066 ns (ratio 0.42)    (ECO)
+
+The flow's headline ``12_final`` figure (0.429 ns) is not a sign-off mode:
+the flow's own constraint set leaves ``scan_en`` live (``flow_scan_free``
+in ``constraints/izola_rms.common.sdc``), so its worst path is
+``scan_en`` into a capture register's ``SCE`` at the functional period.
+Sign-off holds ``scan_en`` at 0 in ``func`` and times the shift paths at
+the shift clock; the correlation below compares the modes that sign-off
+times.
+
+Verdicts::
+
+    SIGNOFF PASS izola_rms: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS izola_rms_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``routing`` passed on both revisions (6 of 6 items), ``lvs`` (11 of 11)
+and ``drc`` (3 of 3); ``record`` wrote ``runs/signoff.csv``. Own checks,
+all passing::
+
+    FLOORPLAN PASS: build/izola_rms/final.odb
+    PASS clock_report: insertion 2.632 ns (slow), skew 0.410 ns (slow), limits 3.0 and 0.6 ns
+    PASS scan_shift: 8 chains, 4778 flops, lengths 186 to 656, every bit in place
+    PASS reset_xcheck: final, no control output unknown after reset
+    PASS eco_clock: insertion and skew within 10 ps of the base at both corners        (ECO)
+    PASS clock_report: insertion 2.632 ns (slow), skew 0.411 ns (slow), limits 3.0 and 0.6 ns   (ECO)
+    PASS scan_shift: 8 chains, 4778 flops, lengths 186 to 656, every bit in place      (ECO)
+    PASS reset_xcheck: final, no control output unknown after reset                    (ECO)
+
+Figures
+~~~~~~~
+
+Slow corner with maximum RC unless named, from the two ``report.json``
+files; the input figures from the flow's timing of this run's final SPEF,
+func or func_eco alone in a session (``report_checks -from pix_in*``, read
+as ``scripts/correlation.tcl`` reads a database), since the command's
+report gives no item for them.
+
+============================ ================================ ================================
+figure                       base                             ECO
+============================ ================================ ================================
+setup (func / func_eco)      +0.623 ns                        +0.629 ns
+hold slow / typical / fast   +0.135 / +0.080 / +0.032 ns      +0.135 / +0.080 / +0.032 ns
+shift setup / hold (fast)    +25.885 / +0.055 ns              +25.885 / +0.055 ns
+pixel outputs (setup)        +2.897 ns at 3.8 ns              +1.729 ns at 4.6 ns
+pixel inputs (setup)         +2.738 ns at 3.8 ns              +2.138 ns at 4.4 ns
+placed cells                 32,669                           32,768
+utilization                  55.9%                            56.0%
+power on the workload        64.70 mW                         64.85 mW
+static drop VDD / VSS        0.658 / 0.750 mV (0.05 / 0.06%)  0.658 / 0.748 mV (0.05 / 0.06%)
+clock insertion, skew slow   2.632 ns, 0.410 ns               2.632 ns, 0.411 ns
+clock insertion, skew typ    1.679 ns, 0.254 ns               1.680 ns, 0.254 ns
+clock insertion, skew fast   1.151 ns, 0.166 ns               1.151 ns, 0.166 ns
+ECO counts (sign-off)        (base)                           165 added, 33 moved, 33 removed, 0 resized; 0.708%
+router and deck violations   0                                0
+============================ ================================ ================================
+
+The clock figures are ``scripts/clock_report.tcl`` on the final databases
+(own check ``check-clock-final`` and ``check-clock-eco``). Sign-off's
+``frozen`` counts 33 removed cells where the ECO script counts 66, since
+it leaves the 33 removed antenna diodes out.
+
+Strict antenna reading
+~~~~~~~~~~~~~~~~~~~~~~
+
+``KLAYOUT_THREADS=3 scripts/strict_antenna GDS WORK DB`` by hand on both
+``final.gds`` of this build. Base::
+
+    1   182.04  Metal2  A1 of _26332_ (sg13g2_mux2_1), net u_line_buffer.capture_b4_q[25]
+    2   179.34  Metal2  A1 of _26336_ (sg13g2_mux2_1), net u_line_buffer.capture_b4_q[21]
+    3   179.11  Metal3  SCE of bn_data[9]$_DFF_PN0_, net net14733
+    PASS strict_antenna: no gate over 200, highest 182.04
+
+ECO revision: the same three nets and ratios, ``PASS strict_antenna: no
+gate over 200, highest 182.04``. Before the post-route stage's diodes, the
+reading of the routed GDS (``11_route.gds``) inside the stage gave ``FAIL
+strict_antenna: 9 gates over 200 on 3 nets, 0 over 220, highest 202.90``;
+release 1.2 gave 201.83, 199.21 and 199.00 (``runs/19``).
+
+Correlation
+~~~~~~~~~~~
+
+``scripts/correlation.py`` on the base's final database, this run's SPEF
+(``build/izola_rms/final``), its saved clock report and a copy of the
+command's output folder. The ECO revision's table (modes ``func_eco
+shift``), made the same way, is summed up after it.
+
+Worst slack
+^^^^^^^^^^^
+
+Slack in ns, and the flow's figure less sign-off's in ps. The last column marks a difference over 20 ps.
+
+===== ====== ========== ============== ==== ========= ============= ==== ==========
+mode  corner setup flow setup sign-off ps   hold flow hold sign-off ps   over 20 ps
+===== ====== ========== ============== ==== ========= ============= ==== ==========
+func  slow   0.623      0.623          +0.0 0.135     0.135         +0.0 no
+func  typ    3.287      3.287          +0.0 0.080     0.080         +0.0 no
+func  fast   3.536      3.536          +0.0 0.032     0.032         +0.0 no
+shift slow   25.885     25.885         +0.0 0.203     0.203         +0.0 no
+shift typ    28.228     28.228         +0.0 0.108     0.108         +0.0 no
+shift fast   29.553     29.553         +0.0 0.055     0.055         +0.0 no
+===== ====== ========== ============== ==== ========= ============= ==== ==========
+
+Worst setup endpoints
+^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's ten worst endpoints in func at slow_1p08V_125C, with the flow's slack at the same pin. 10 of them are also among the flow's own ten worst.
+
+==== ============================================== ===== ===== ======== ==== ==========
+rank endpoint                                       check flow  sign-off ps   over 20 ps
+==== ============================================== ===== ===== ======== ==== ==========
+1    ``u_gradient.score_q[64]$_DFF_PN0_/D``         setup 0.623 0.623    +0.0 no
+2    ``u_gradient.score_q[9]$_DFF_PN0_/D``          setup 0.647 0.647    +0.0 no
+3    ``u_gradient.score_q[174]$_DFF_PN0_/D``        setup 0.673 0.673    +0.0 no
+4    ``u_gradient.score_q[175]$_DFF_PN0_/D``        setup 0.694 0.694    +0.0 no
+5    ``u_interpolator.candidate_q[80]$_DFF_PN0_/D`` setup 0.704 0.704    +0.0 no
+6    ``u_gradient.score_q[171]$_DFF_PN0_/D``        setup 0.708 0.708    +0.0 no
+7    ``cache_gains[39]$_DFFE_PN0P_/D``              setup 0.716 0.716    +0.0 no
+8    ``cache_gains[38]$_DFFE_PN0P_/D``              setup 0.732 0.732    +0.0 no
+9    ``u_gradient.score_q[172]$_DFF_PN0_/D``        setup 0.737 0.737    +0.0 no
+10   ``u_gradient.score_q[152]$_DFF_PN0_/D``        setup 0.737 0.737    +0.0 no
+==== ============================================== ===== ===== ======== ==== ==========
+
+Clock tree
+^^^^^^^^^^
+
+Latest sink arrival and spread of each clock in ns. The flow's figures are from ``clock_report.tcl``, which counts the SRAM clock pins and takes the late arrival without derates. Sign-off's are from the sink latencies of its func timing report, which leave the SRAMs out and lie midway between the early and late arrival with the SDC's derates. Sign-off's own figures are a clock latency of 2.594 ns, the largest mean arrival of a clock, and a clock skew of 0.410 ns, the largest spread within one clock.
+
+====== ======= ===================== =========== =============== ==== ========= ============= ==== ==========
+corner clock   sinks flow / sign-off latest flow latest sign-off ps   skew flow skew sign-off ps   over 20 ps
+====== ======= ===================== =========== =============== ==== ========= ============= ==== ==========
+slow   cfg_clk 186 / 186             2.619       2.619           +0.1 0.034     0.034         -0.2 no
+slow   pix_clk 4604 / 4592           2.632       2.632           +0.0 0.410     0.410         +0.0 no
+slow   both    4790 / 4778           2.632       2.632           +0.0 0.410     0.410         +0.0 no
+typ    cfg_clk 186 / 186             1.624       1.624           +0.1 0.022     0.022         +0.3 no
+typ    pix_clk 4604 / 4592           1.679       1.679           -0.3 0.254     0.254         +0.3 no
+typ    both    4790 / 4778           1.679       1.679           -0.3 0.254     0.254         +0.3 no
+fast   cfg_clk 186 / 186             1.096       1.096           -0.4 0.014     0.014         -0.3 no
+fast   pix_clk 4604 / 4592           1.151       1.151           -0.2 0.166     0.166         +0.0 no
+fast   both    4790 / 4778           1.151       1.151           -0.2 0.166     0.166         +0.0 no
+====== ======= ===================== =========== =============== ==== ========= ============= ==== ==========
+
+ECO revision (``func_eco shift``): 0 rows over 20 ps; every worst slack
+agrees to 0.0 ps, the ten worst ``func_eco`` endpoints agree to 0.0 ps
+(worst ``u_gradient.score_q[64]``, +0.629 ns), and the clock tree to
+0.5 ps.
+
+CI
+--
+
+``NUM_THREADS=4 env -u HOME bash .ci/run`` in a fresh clone of ``66d400d``
+under /var/cache, started beside the clean run: ``6 passed, 0 failed``,
+exit code 0, 1,324 s (22 minutes, with the clean run's eight threads on
+the same machine; 815 s alone at ``d497418``).
+
+Release run
+-----------
+
+In the same build, with no stage input changed, the checkout was moved to
+``8843191`` (the recorded ``runs/signoff.csv``, pictures and spare table of
+this run) and ``make signoff SIGNOFF_FLAGS=--release NUM_THREADS=8``
+started at 14:36. No stage was rebuilt.
 
 (in progress when this part was written)

@@ -12,33 +12,25 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-Release 1.2 is commit `1acb6c4`. Its base revision is **signed off**. Its ECO revision passes the sign-off command but misses one of the project's own checks, so it is **not signed off in full**: its clock skew at the slow corner moves 12 ps from the base's, where the specification allows 10 ps (`signoff/pending`, row `eco_clock`). Each release is named by its commit.
+Both revisions of commit `8843191` are **signed off**: one clean `make signoff SIGNOFF_FLAGS=--record` of `66d400d` (fresh clone, empty build folder; `8843191` adds only that run's records) gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing (`runs/22_trunk_space.rst`). The `--release` run of `8843191` in the same build was in progress when this was written; until its verdict lines stand in the table below, `8843191` is not a release, and the last release is 1.2. Each release is named by its commit.
 
 | release | commit | date | what changed | verdicts with `--release` |
 |---|---|---|---|---|
 | 1.0 | `7281b33` | 2026-12-20 | first release, with both revisions signed off (the base in `runs/14_release_run.rst`, the ECO revision after its routing fix in `runs/15_eco_routing.rst`) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
-| 1.2 | `1acb6c4` | 2026-12-21 | spare-cell clusters, the flow's timing and extraction at sign-off's RC, diodes at the bank address and enable pins; both revisions rebuilt, the clean run of `runs/19_clean_signoff.rst`. Own checks all pass but the ECO's clock comparison (`eco_clock`, open) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
+| 1.2 | `1acb6c4` | 2026-12-21 | spare-cell clusters, the flow's timing and extraction at sign-off's RC, diodes at the bank address and enable pins; both revisions rebuilt, the clean run of `runs/19_clean_signoff.rst`. Own checks all pass but the ECO's clock comparison (`eco_clock`, skew +12.0 ps at slow against 10 ps) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 
-### After release 1.2: both open items met, the base not signed off again
+### Since release 1.2
 
-Commits `d497418` to `91f8078` change the base's routing and add a stage after routing; the RTL, outline and targets are unchanged. What they gained, from the probes of `runs/20_clock_branch_probes.rst` and the runs of `runs/21_clean_signoff.rst`:
+Commits `d497418` to `6a9daa0` change the base's routing and add two stages after routing; the RTL, outline, constraints and targets are unchanged.
 
-- The clock's branch nets (clock nets that drive only clock buffers and gates) route at twice the spacing on Metal4 and Metal5 (rule `clock_branch`), and the ECO holds them like the trunk. The ECO's clock comparison passes: insertion 2.632 ns and skew 0.410 ns at slow, 1.151 ns and 0.166 ns at fast, the same before and after the ECO to the picosecond (release 1.2: skew +12.0 ps). Row `eco_clock` has left `signoff/pending`.
-- A post-route stage (`flow/stages/post_route.tcl`) repairs hold on the routed database's own extraction (flow figure at fast from -0.010 to +0.032 ns) and puts a diode beside each of 40 gate pins that the kit's antenna deck read layer by layer puts at 180 or more. That reading, by hand on both GDS of the third run, gives 182.04 at most on each revision (release 1.2: 201.83). Row `strict_antenna` has left `signoff/pending`.
-- Flow figures of the third run's base: hold +0.032 ns at every corner; ECO revision: the same clock, 165 added, 33 moved, 66 removed (264 disturbed, 0.81%).
-
-Sign-off has not passed since release 1.2. The clean run of `d497418` failed `routing`, `lvs` and `drc` on both revisions: three shorts and three Metal2 spaces between clock nets that the new stage held as the ECO does and nets that it routed again. Rebuilt in the same build from the new stage on (`57d7ba4`, then `4457f15`), the ECO revision gave `SIGNOFF PASS izola_rms_eco: 30 passed`, and the base `SIGNOFF FAIL izola_rms (not signed off): 27 passed; failed: routing, drc`, on one place where a new route kept only the default spacing to a restored double-width trunk wire (M4.b, M4.e). The attempted fix, `91f8078` (a second route with the trunk held as full-width obstructions), did not clear the place: in its run the base failed `routing` again on the same two Metal4 spaces, because the router found no violation there (`runs/21`). The base of the current commit is therefore not signed off. No clean run from an empty folder of the current commit has been made, and no release follows 1.2.
-
-Release 1.1 stays at its commit. Release 1.2 puts into the base layers what a metal-only change could no longer mend: 33 spare-cell clusters (462 cells, every standard cell within 234.0 um of one, `doc/spares.rst`), timing and extraction in the flow with the RC that sign-off uses at each corner (`flow/lib/rc.tcl`), and a diode beside every bank address and enable pin. The RTL, outline and targets are unchanged.
-
-One clean `make signoff SIGNOFF_FLAGS=--record` of commit `8c3a023`, in an empty build folder beside the locked limits, built both revisions and their views from synthesis on and gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed` (`runs/19_clean_signoff.rst`, 2 hours 23 minutes). Of its own checks, the floorplan and spare rules, scan shift and reset passed on both revisions. Clock insertion and skew failed on both through a fault of `scripts/clock_report.tcl`, which counted the spare flops' tied clock pins as unreached sinks; fixed at `8105d9e`, it passed on the same databases. The ECO's clock comparison failed as above. A first clean run of the same work (`runs/18_spares_rc_first_run.rst`) had stopped on that comparison before sign-off, which is why it is now an own check of its own.
-
-CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `d497418`, the first commit after release 1.2 (6 passed, 0 failed, 14 minutes), and before that at `5586356` and `c2343ce`. The commits after `d497418` change the post-route stage, which CI does not run, and the records.
+- The clock's branch nets (clock nets that drive only clock buffers and gates) route at twice the spacing on Metal4 and Metal5 (rule `clock_branch`), and the ECO holds them like the trunk. The ECO's clock comparison passes: the same insertion and skew before and after the ECO to the picosecond (release 1.2: skew +12.0 ps). Probes in `runs/20_clock_branch_probes.rst`.
+- A post-route stage (`flow/stages/post_route.tcl`) repairs hold on the routed database's own extraction (flow figure at fast from -0.010 to +0.032 ns) and puts a diode beside each of 40 gate pins that the kit's antenna deck read layer by layer puts at 180 or more. That reading, by hand on both GDS of the clean run, gives 182.04 at most on each revision (release 1.2: 201.83).
+- A stage of its own, `13_trunk_space` (`flow/stages/trunk_space.tcl`), routes again, in a new OpenROAD session with the trunk held at its full width, every signal net that lies within the trunk rule's spacing of a trunk wire. It clears the one Metal4 space by which the base failed sign-off in `runs/21_clean_signoff.rst`: the router reads a routed wire at its layer's default width, and reads new obstructions only on its first call in a session (`runs/22`).
 
 The base revision is the one the output packer's current floorplan selects. The ECO revision replaces it when the next stepping's floorplan, with the packer east of the block, is approved (`doc/integration.rst`).
 
-Figures come from the clean run of `8c3a023` (`runs/19_clean_signoff.rst`), whose figures are in `runs/signoff.csv`, unless another source is named. The flow's own timing now agrees with sign-off's to 0.0 ps on every worst slack and on the ten worst endpoints, and to 0.5 ps on the clock tree (`scripts/correlation.py`, table in `runs/19_clean_signoff.rst`).
+Figures come from the clean run of `66d400d` (`runs/22_trunk_space.rst`), whose figures are in `runs/signoff.csv`, unless another source is named. The flow's own timing agrees with sign-off's to 0.0 ps on every worst slack per mode and corner and on the ten worst endpoints, and to 0.5 ps on the clock tree, on both revisions (`scripts/correlation.py`, table in `runs/22`). The flow's headline figure at its final stage (+0.429 ns) is lower because its constraints leave `scan_en` live at the functional period, which no sign-off mode times.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -48,29 +40,33 @@ Figures come from the clean run of `8c3a023` (`runs/19_clean_signoff.rst`), whos
 | RTL coverage | 90% of lines and branches | lines 99.7%, branches 99.7% | same RTL | `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (three survivors, `doc/mutants.rst`) | same RTL | `mutants` |
 | equivalence | pass | RTL to final netlist | base final netlist to ECO netlist | `equiv`, `rtl` |
-| size | about 32,000 placed cells | 22,780 synthesized, 32,610 placed (462 spares, 418 diodes) with 12 macros | 165 added, 33 moved, 65 removed (0.81% by the script's count, 0.71% by sign-off's; at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
-| setup, slow corner | 8.47 ns with 5% OCV | +0.432 ns (func), +25.98 ns (shift) | +0.433 ns (func_eco), +25.98 ns (shift) | `slack` |
-| hold, every corner | met | +0.104 / +0.056 / +0.016 ns slow / typical / fast (func), +0.046 ns worst in shift | +0.105 / +0.056 / +0.016 ns (func_eco), +0.046 ns in shift | `slack` |
-| pixel output budget | 3.8 ns base, 4.6 ns ECO | +2.843 ns at the south pins | +1.791 ns at the east pins | `slack` |
-| pixel input budget | 3.8 ns base, 4.4 ns ECO | +2.685 ns | +2.087 ns | flow timing with the run's SPEFs (`runs/19`) |
-| outline | 5:1 from 53%, at most 4,133,080 um2 | 4,536.96 x 910.98 um (4,133,079.8 um2), 55.9% routed | unchanged | `size`, `scripts/check_floorplan.tcl` |
-| clock insertion delay | at most 3.0 ns at every corner | 2.703 / 1.725 / 1.184 ns slow (maximum RC) / typical / fast (minimum RC) | 2.702 / 1.724 / 1.183 ns | `scripts/clock_report.tcl` at `8105d9e` |
-| clock skew | at most 0.6 ns at every corner | 0.448 / 0.276 / 0.181 ns | 0.460 / 0.283 / 0.185 ns | `scripts/clock_report.tcl` at `8105d9e` |
-| ECO clock against the base | insertion and skew within 10 ps | (base) | **missed**: skew +12.0 ps slow, +4 ps fast; insertion -1.5 ps | `eco.tcl`, `make check-clock-frozen-eco` |
-| static drop per rail | 3% | 0.06% (0.754 mV, block's own grid) | 0.06% | `ir` |
-| power | (no limit) | 64.86 mW on the workload, activity without cell delays | 64.99 mW | `power` |
+| size | about 32,000 placed cells | 22,780 synthesized, 32,669 placed (462 spares, 40 strict-antenna diodes among them) with 12 macros | 165 added, 33 moved, 66 removed (0.81% by the script's count, 0.71% by sign-off's, which leaves out the 33 removed diodes; at most 3%) | `size`, `placement`, `frozen`, `eco.tcl` |
+| setup, slow corner | 8.47 ns with 5% OCV | +0.623 ns (func), +25.885 ns (shift) | +0.629 ns (func_eco), +25.885 ns (shift) | `slack` |
+| hold, every corner | met | +0.135 / +0.080 / +0.032 ns slow / typical / fast (func), +0.055 ns worst in shift | +0.135 / +0.080 / +0.032 ns (func_eco), +0.055 ns in shift | `slack` |
+| pixel output budget | 3.8 ns base, 4.6 ns ECO | +2.897 ns at the south pins | +1.729 ns at the east pins | `slack` |
+| pixel input budget | 3.8 ns base, 4.4 ns ECO | +2.738 ns | +2.138 ns | flow timing with the run's SPEFs (`runs/22`) |
+| outline | 5:1 from 53%, at most 4,133,080 um2 | 4,536.96 x 910.98 um (4,133,079.8 um2), 55.9% placed | unchanged, 56.0% | `size`, `placement`, `scripts/check_floorplan.tcl` |
+| clock insertion delay | at most 3.0 ns at every corner | 2.632 / 1.679 / 1.151 ns slow (maximum RC) / typical / fast (minimum RC) | 2.632 / 1.680 / 1.151 ns | `scripts/clock_report.tcl` |
+| clock skew | at most 0.6 ns at every corner | 0.410 / 0.254 / 0.166 ns | 0.411 / 0.254 / 0.166 ns | `scripts/clock_report.tcl` |
+| ECO clock against the base | insertion and skew within 10 ps | (base) | +0.0 ps insertion and skew at both corners, 0 clock wires changed | `eco.tcl`, `make check-clock-frozen-eco`, `frozen` |
+| static drop per rail | 3% | 0.06% (0.750 mV VSS, 0.658 mV VDD, block's own grid) | 0.06% (0.748 mV) | `ir` |
+| power | (no limit) | 64.70 mW on the workload, activity without cell delays | 64.85 mW | `power` |
 | routing, DRC, LVS, antennas | clean | 0 router violations, DRC, LVS and antenna pass | same | `routing`, `drc`, `lvs`, `antenna` |
+| antenna, layer by layer (by hand) | no gate over 200 | 182.04, 179.34, 179.11 | the same three | `scripts/strict_antenna` |
 | slew, capacitance, fanout | within limits | pass | pass | `electrical` |
 | scan shift, reset, floorplan and spare rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
+CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `66d400d` (6 passed, 0 failed, 22 minutes while the clean run shared the machine; 14 minutes alone at `d497418`). The commits after it change records and documents only.
+
 Weaknesses that stand:
 
-- Release 1.2's ECO revision moves its clock skew 12 ps at the slow corner against the 10 ps allowed, and its base has one net at 201.83 in the layer-by-layer antenna reading (`scripts/strict_antenna`, by hand; sign-off's own deck passes). Both are met after the release (above), but not yet in a signed-off release.
+- In the post-route stage the router moved one trunk balance net (`clock_balance_net_21115728`) while the clock nets' rules were off; it keeps the router's wire at the default width, which the final extraction and sign-off time (`runs/21`).
 - The post-route stage's diode does not always lower a gate's layer-by-layer reading: in the probe P4 one gate read 193.66 before its diode and 194.07 after (`runs/20`). Where the router joins such a diode was not traced.
-- In the post-route stage the router moved one trunk balance net (`clock_balance_net_21115728`) while the clock nets' rules were off; it keeps the router's wire at the default width, which the final extraction times (`runs/21`).
+- The trunk-space stage's search finds nets within the trunk rule's spacing (0.42 um), not the deck's rule; after its route it prints the count again and does not judge it, since the router keeps only the layers' own spacing from an obstruction. Sign-off's `routing` and `drc` are what judge the result.
 - Three mutants survive the bench (`u_gradient.masked_q` never reset, bit 4 of the next `u_frame_ctrl.blank_count_q` inverted, and the enable of `u_capture_gate_b4` stuck at 1). `doc/mutants.rst` argues each unobservable at the ports from the RTL, and `make check-mutant-walk` walks the blank counter for the second. The command's proof did not decide them, and no other proof was run.
-- The sign-off decks do not check density. The kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (table in `doc/integration.rst`), so the top must fill over the block.
-- Spare clusters spread when legalized. One cluster's centre moved 30 um in a trial placement, and the largest distance to a cluster (234.0 um) leaves 16 um under the 250 um rule.
+- The sign-off decks do not check density. The kit's density deck, run by hand on the base GDS of `runs/16_clean_signoff.rst`, puts every layer under its minimum without fill (table in `doc/integration.rst`), so the top must fill over the block. It was not run again on the current layout.
+- Spare clusters spread when legalized. One cluster's centre moved 30 um in a trial placement, and the largest distance from a standard cell to a cluster centre (234.0 um on the clean run's database, `scripts/check_floorplan.tcl`) leaves 16 um under the 250 um rule.
+- A clean `make signoff` takes over four hours on this machine when its drc checks share it with other work (`runs/22`: 4 hours 18 minutes, 1 hour 37 of it in drc).
 
 
 ## Tools
