@@ -283,6 +283,12 @@ Release run
 In the same build, with no stage input changed, the checkout was moved to
 ``8843191`` (the recorded ``runs/signoff.csv``, pictures and spare table of
 this run) and ``make signoff SIGNOFF_FLAGS=--release NUM_THREADS=8``
-started at 14:36. No stage was rebuilt.
+started at 14:33. No stage was rebuilt (the log runs no flow stage)::
 
-(in progress when this part was written)
+    SIGNOFF PASS izola_rms: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS izola_rms_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed on both (18 of 18 and 19 of 19 items); drc took 1,555
+and 1,547 s. The own checks gave the same lines as in the clean run, all
+passing. The run took 54 minutes and ended with exit code 0. Commit
+``8843191`` is release 1.3.

@@ -37,3 +37,4 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 22_trunk_space.rst (P5c),"second route in the post-route session with net14368 destroyed and the trunk held: routed through the obstructions; rejected at the database",post-route,22792,,,,,,,,4536.96 x 910.98,
 22_trunk_space.rst (P5d),"stage 13_trunk_space (6a9daa0): 1 net within the trunk spacing routed again in its own session; routing, lvs, antenna pass",sign-off (routing lvs antenna),22792,,,0.429,0.000,0.032,0,0,4536.96 x 910.98,
 22_trunk_space.rst (clean run),"clean make signoff --record of 66d400d (flow of 6a9daa0): SIGNOFF PASS izola_rms (29) and izola_rms_eco (30), own checks all pass; strict antenna 182.04 on both; correlation 0 rows over 20 ps",sign-off,22792,32669,0.623,0.429,0.000,0.032,0,0,4536.96 x 910.98,55.9
+22_trunk_space.rst (release),"--release at 8843191 in the same build: SIGNOFF PASS izola_rms (30) and izola_rms_eco (31), record passed; own checks all pass",sign-off,22792,32669,0.623,0.429,0.000,0.032,0,0,4536.96 x 910.98,55.9

@@ -12,15 +12,16 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-Both revisions of commit `8843191` are **signed off**: one clean `make signoff SIGNOFF_FLAGS=--record` of `66d400d` (fresh clone, empty build folder; `8843191` adds only that run's records) gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing (`runs/22_trunk_space.rst`). The `--release` run of `8843191` in the same build was in progress when this was written; until its verdict lines stand in the table below, `8843191` is not a release, and the last release is 1.2. Each release is named by its commit.
+Release 1.3 is commit `8843191`. Both its revisions are **signed off**: one clean `make signoff SIGNOFF_FLAGS=--record` of `66d400d` (fresh clone, empty build folder; `8843191` adds only that run's records) gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, and `make signoff SIGNOFF_FLAGS=--release` of `8843191` in the same build, with no stage rebuilt, gave the verdicts below; every own check passed in both runs (`runs/22_trunk_space.rst`). Nothing is open in `signoff/pending`. Each release is named by its commit, and earlier releases stay at theirs.
 
 | release | commit | date | what changed | verdicts with `--release` |
 |---|---|---|---|---|
 | 1.0 | `7281b33` | 2026-12-20 | first release, with both revisions signed off (the base in `runs/14_release_run.rst`, the ECO revision after its routing fix in `runs/15_eco_routing.rst`) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.2 | `1acb6c4` | 2026-12-21 | spare-cell clusters, the flow's timing and extraction at sign-off's RC, diodes at the bank address and enable pins; both revisions rebuilt, the clean run of `runs/19_clean_signoff.rst`. Own checks all pass but the ECO's clock comparison (`eco_clock`, skew +12.0 ps at slow against 10 ps) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
+| 1.3 | `8843191` | 2026-12-21 | the clock branch rule, the post-route stage (hold on the routed extraction, diodes from 180 in the layer-by-layer antenna reading) and the trunk-space stage, below; both revisions rebuilt, the clean run of `runs/22_trunk_space.rst`. Every own check passes, the ECO's clock comparison included | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 
-### Since release 1.2
+### Release 1.3 against release 1.2
 
 Commits `d497418` to `6a9daa0` change the base's routing and add two stages after routing; the RTL, outline, constraints and targets are unchanged.
 
