@@ -10,8 +10,11 @@ FLOW_DIR := flow
 FLOW_SDC := constraints/$(BLOCK).func.sdc
 
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
+# macros that the design file sets: design.json sets IZOLA_REV_BASE, which
+# selects the function released in the base revision's layers
+RTL_DEFINES = $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))
 
-export BLOCK_DIR BUILD_DIR FLOW_DIR FLOW_SDC NUM_THREADS RTL_FILES
+export BLOCK_DIR BUILD_DIR FLOW_DIR FLOW_SDC NUM_THREADS RTL_FILES RTL_DEFINES
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -21,7 +24,7 @@ OPENROAD := openroad -no_init -exit
 FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/lib/rc.tcl $(FLOW_DIR)/lib/reroute.tcl
 CONSTRAINTS := $(foreach mode,common func shift,constraints/$(BLOCK).$(mode).sdc) /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan place scan cts route gds final signoff signoff-base check-floorplan-final check-clock-final check-scan-final check-reset-final ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place scan cts route gds final signoff signoff-base check-base-digest check-base-digest-bad check-floorplan-final check-clock-final check-scan-final check-reset-final ci-flow check-floorplan check-floorplan-bad FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/4_pdn.odb
@@ -127,7 +130,7 @@ doc/congestion.png: $(BUILD_DIR)/10_global_route.odb $(FLOW_DIR)/stages/congesti
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM_THREADS)
-PROJECT_CHECKS ?= check-floorplan-final check-clock-final check-scan-final check-reset-final
+PROJECT_CHECKS ?= check-floorplan-final check-clock-final check-scan-final check-reset-final check-base-digest
 
 signoff: final eco views doc/layout_eco.png
 	status=0; \
@@ -156,6 +159,20 @@ check-scan-final: $(BUILD_DIR)/final.gds
 check-reset-final: $(BUILD_DIR)/final.gds
 	scripts/reset_xcheck $(BUILD_DIR)/final.v
 
+# The base revision's base layers against release 1.3's build: the same
+# synthesized netlist, final netlist and instances (cell, place, orientation).
+BASE_DIGEST := runs/base_digest_8843191.txt
+check-base-digest: $(BUILD_DIR)/final.odb
+	DIGEST_BUILD=$(BUILD_DIR) DIGEST_OUT=$(BUILD_DIR)/base_digest.txt $(OPENROAD) scripts/base_digest.tcl > $(LOG_DIR)/base_digest.log 2>&1 || { tail -5 $(LOG_DIR)/base_digest.log; false; }
+	scripts/base_digest_compare $(BASE_DIGEST) $(BUILD_DIR)/base_digest.txt
+
+# The comparison must fail on each committed bad digest.
+check-base-digest-bad:
+	for case in tests/cases/base_digest_bad/*.txt; do \
+	  echo "$$case"; \
+	  if scripts/base_digest_compare $(BASE_DIGEST) $$case; then echo "the comparison passed a bad case"; exit 1; fi; \
+	done
+
 check-floorplan: $(BUILD_DIR)/7_detail_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log | { grep -E "^(PASS|FAIL)|FLOORPLAN" || true; }
 
@@ -177,7 +194,7 @@ check-floorplan-bad: $(BUILD_DIR)/7_detail_place.odb
 
 # Continuous integration: each step runs even when an earlier one failed,
 # and the last line counts them.
-CI_STEPS := ci-function ci-model ci-flow check-floorplan-bad ci-early check-mutant-walk
+CI_STEPS := ci-function ci-model ci-flow check-floorplan-bad ci-early check-mutant-walk check-base-digest-bad
 
 .PHONY: ci $(CI_STEPS)
 

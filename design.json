@@ -21,6 +21,7 @@
     "rtl/izola_rms.sv"
   ],
   "inc": [],
+  "defines": ["IZOLA_REV_BASE"],
   "clocks": [
     {"port": "pix_clk", "period_ns": 8.47, "target_ns": 8.47},
     {"port": "cfg_clk", "period_ns": 16.94, "target_ns": 16.94}

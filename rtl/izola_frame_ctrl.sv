@@ -34,7 +34,7 @@ module izola_frame_ctrl (
   output logic [7:0]  frame_hysteresis,
   output logic        status_wait,
   output logic        status_active,
-  output logic [4:0]  error_flags,
+  output logic [izola_remosaic_pkg::ERROR_FLAGS-1:0] error_flags,
   output logic [15:0] frame_count
 );
 
@@ -127,7 +127,15 @@ module izola_frame_ctrl (
   assign frame_marker = row_start & in_sof_q;
   assign frame_ready = (state_q != ACTIVE) & row0_cached_q;
 
+`ifndef IZOLA_REV_BASE
+  // a sof on which no frame starts because the snapshot has ENABLE clear
+  logic        sof_disabled;
+`endif
+
   always_comb begin
+`ifndef IZOLA_REV_BASE
+    sof_disabled = 1'b0;
+`endif
     sof_early = 1'b0;
     row_short = 1'b0;
     row_long = 1'b0;
@@ -143,6 +151,9 @@ module izola_frame_ctrl (
     end else if (frame_ready) begin
       blank_short = frame_marker & snap_enable_q & ~blank_done;
       start_frame = frame_marker & snap_enable_q & blank_done;
+`ifndef IZOLA_REV_BASE
+      sof_disabled = frame_marker & ~snap_enable_q;
+`endif
     end else begin
       sof_early = frame_marker;
     end
@@ -408,15 +419,19 @@ module izola_frame_ctrl (
   end
 
   // error events held for two cycles, so that one cfg_clk edge samples each
-  logic [4:0] error_event_q;
-  logic [4:0] error_hold_q;
+  logic [izola_remosaic_pkg::ERROR_FLAGS-1:0] error_event_q;
+  logic [izola_remosaic_pkg::ERROR_FLAGS-1:0] error_hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_event_q <= '0;
       error_hold_q <= '0;
     end else begin
+`ifdef IZOLA_REV_BASE
       error_event_q <= {blank_short, row_long, row_short, sof_early, fault};
+`else
+      error_event_q <= {sof_disabled, blank_short, row_long, row_short, sof_early, fault};
+`endif
       error_hold_q <= error_event_q;
     end
   end

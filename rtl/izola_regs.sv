@@ -38,7 +38,7 @@ module izola_regs #(
   input  logic [31:0] gain_read_data,
   input  logic        status_wait,
   input  logic        status_active,
-  input  logic [4:0]  error_flags,
+  input  logic [izola_remosaic_pkg::ERROR_FLAGS-1:0] error_flags,
   input  logic [15:0] frame_count
 );
 
@@ -161,10 +161,14 @@ module izola_regs #(
   end
 
   // error capture
-  logic [4:0] errors_q;
-  logic [4:0] errors_clear;
+  logic [izola_remosaic_pkg::ERROR_FLAGS-1:0] errors_q;
+  logic [izola_remosaic_pkg::ERROR_FLAGS-1:0] errors_clear;
 
+`ifdef IZOLA_REV_BASE
   assign errors_clear = (register_write && offset == 6'h02 && write_strobe_q[0]) ? write_data_q[4:0] : 5'd0;
+`else
+  assign errors_clear = (register_write && offset == 6'h02 && write_strobe_q[0]) ? write_data_q[5:0] : 6'd0;
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,7 +194,11 @@ module izola_regs #(
     case (offset)
       6'h00: register_data = {30'd0, mode_q, enable_q};
       6'h01: register_data = {29'd0, status_q, ~pix_ready};
+`ifdef IZOLA_REV_BASE
       6'h02: register_data = {27'd0, errors_q};
+`else
+      6'h02: register_data = {26'd0, errors_q};
+`endif
       6'h03: register_data = {19'd0, line_pixels_q};
       6'h04: register_data = {18'd0, frame_rows_q};
       6'h05: register_data = {18'd0, zone_origin_q};
@@ -198,7 +206,11 @@ module izola_regs #(
       6'h07: register_data = {18'd0, zone_height_q};
       6'h08: register_data = {24'd0, hysteresis_q};
       6'h09: register_data = {16'd0, frame_count};
+`ifdef IZOLA_REV_BASE
       6'h0A: register_data = {29'd0, 3'(NUM_DIRECTIONS)};
+`else
+      6'h0A: register_data = {24'd0, izola_remosaic_pkg::METAL_REV, 1'b0, 3'(NUM_DIRECTIONS)};
+`endif
       default: register_data = 32'd0;
     endcase
   end

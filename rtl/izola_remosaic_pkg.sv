@@ -2,6 +2,18 @@ package izola_remosaic_pkg;
 
   localparam int POSITIONS = 16;
 
+  // Metal revision. The base revision's design file (design.json) defines
+  // IZOLA_REV_BASE, which selects the function that the base layers were
+  // released with. Without it the sources describe revision A1: ERRORS bit 5
+  // SOF_DISABLED, and INFO.METAL_REV reads 1.
+`ifdef IZOLA_REV_BASE
+  localparam int ERROR_FLAGS = 5;
+  localparam logic [3:0] METAL_REV = 4'd0;
+`else
+  localparam int ERROR_FLAGS = 6;
+  localparam logic [3:0] METAL_REV = 4'd1;
+`endif
+
   // direction steps
   function automatic int step_x(input int direction);
     case (direction)

@@ -76,7 +76,7 @@ module izola_rms #(
   logic        gain_written;
   logic        status_wait;
   logic        status_active;
-  logic [4:0]  error_flags;
+  logic [izola_remosaic_pkg::ERROR_FLAGS-1:0] error_flags;
   logic [15:0] frame_count;
 
   izola_regs #(

@@ -9,7 +9,9 @@ foreach cell $synth_dont_use { lappend dont_use_args -dont_use $cell }
 
 # read
 foreach lib $libs(slow) { read_liberty -lib $lib }
-read_slang -j $threads -D SYNTHESIS --ignore-assertions --top $design {*}$::env(RTL_FILES)
+set define_args {}
+foreach define $::env(RTL_DEFINES) { lappend define_args -D $define }
+read_slang -j $threads -D SYNTHESIS {*}$define_args --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # generic synthesis, flat
