@@ -162,3 +162,48 @@ The ECO revision's plan (the specification's output register places and its ECO 
      - minor
      - The script stops when a new or moved cell lands more than 20 um from its place. On the routed base the largest move was 0.16 um. A trial with a placement blockage over the east end of the output rows stopped at 83.16 um.
      - ``flow/stages/eco.tcl`` line ``eco: legalization moved ...``
+
+Revision A1
+-----------
+
+Revision A1 adds ``ERRORS.SOF_DISABLED`` and ``INFO.METAL_REV`` as a metal-only change. The cases below were worked through the specification's frame control and the interface's register rules for it before the bench checks were written. The bench takes ``METAL_REV`` from ``INFO`` at the start of every run and expects ``SOF_DISABLED`` to stay 0 where ``METAL_REV`` reads 0. The same runs therefore cover revision A1 under ``signoff/izola_rms_a1.toml`` and the base revision under ``signoff/izola_rms.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - In the base revision a ``pix_in_sof`` with ``ENABLE`` clear in the snapshot is ignored without a flag, ``FRAME_COUNT`` does not count it and ``STATUS`` does not show it. Software that enables the block after the readout sequencer has started streaming cannot tell a frame that the block ignored from one that was never sent, nor which revision it runs on.
+     - serious
+     - Revision A1 sets ``SOF_DISABLED`` on such a ``pix_in_sof`` in the wait state, and in the fill or drop state once a row 0 set is cached. ``INFO.METAL_REV`` reads 1 in A1 and 0 in the base revision, whose ``ERRORS`` bit 5 reads 0 and ignores writes.
+     - bench run ``test=errors`` (sofs in the wait state, in the fill that a register write starts, in the drop state after an abandoned frame and after an early sof); ``test=cfg_reset`` (the frame after a configuration reset); ``test=axi`` (``INFO``, and ones written to ``ERRORS``)
+   * - M2
+     - A ``pix_in_sof`` with ``ENABLE`` clear before a row 0 set is cached, in the first fill after a pixel reset, meets the rule for ``SOF_EARLY`` and the one for ``SOF_DISABLED``.
+     - note
+     - It sets ``SOF_EARLY`` and ``FRAME_DROPPED`` as before and not ``SOF_DISABLED``, because software already sees it. ``SOF_DISABLED`` then means exactly that a frame would have started there but ``ENABLE`` was clear.
+     - bench run ``test=errors`` (sof 3 cycles after the pixel domain leaves reset)
+   * - M3
+     - A ``pix_in_sof`` with ``ENABLE`` clear 20 cycles after a beat would abandon a frame for short blanking, but no frame starts.
+     - note
+     - ``SOF_DISABLED`` is the only flag that it sets, and the blanking is not checked.
+     - bench run ``test=errors`` (two sofs in the wait state, the second 20 cycles behind a beat)
+   * - M4
+     - A ``CTRL`` write sets or clears ``ENABLE`` a few cycles before or after a ``pix_in_sof``. Whether the frame starts or the flag is set depends on which snapshot the ``pix_in_sof`` sees.
+     - minor
+     - The specification derives the edge from the fill timing. With no fill in progress and no frame active, a ``pix_in_sof`` sampled two or more edges after the edge at which ``s_axi_bvalid`` rises sees the new ``ENABLE``, and one sampled earlier the old.
+     - bench run ``test=errors`` (sofs from one edge before to three edges after ``s_axi_bvalid`` rises, for both directions, with the frame's output, ``FRAME_COUNT`` and ``ERRORS`` checked)
+   * - M5
+     - The flag is raised at the ``cfg_clk`` edge at which a write of 1 clears it.
+     - minor
+     - The interface gives the edges. A flag is set at the first rising ``cfg_clk`` edge from two ``pix_clk`` edges after its beat, a write takes effect where its ``s_axi_bvalid`` rises, and a flag set at that edge stays set, as for the other flags.
+     - bench run ``test=errors`` (sofs sampled from four edges before to one edge after ``s_axi_bvalid`` rises)
+   * - M6
+     - A pixel reset or a configuration reset meets a flag that the pixel domain has raised but ``ERRORS`` has not yet recorded.
+     - minor
+     - A pixel reset keeps ``ERRORS`` and loses a flag whose ``cfg_clk`` edge comes after the edge at which the pixel domain enters reset. A configuration reset clears ``ERRORS``, and a flag whose edge falls while it lasts is lost.
+     - bench run ``test=errors`` (the pixel domain entering reset one to three edges after the sof, on both ``cfg_clk`` phases, and a sof inside a configuration reset, with ``ERRORS`` read in the first cycle after it)

@@ -100,7 +100,7 @@ offset name             access reset     fields
 ====== ================ ====== ========= ===================================================================
 0x00   CTRL             RW     0x0       bit 0 ``ENABLE``; bit 1 ``MODE`` (0 remosaic, 1 binning)
 0x04   STATUS           RO     --        bit 0 ``PIX_RESET`` (the pixel domain is in reset); bit 1 ``GAINS_READY`` (the pixel domain is in the wait state); bit 2 ``FRAME_ACTIVE``
-0x08   ERRORS           RW1C   0x0       bit 0 ``FRAME_DROPPED``; bit 1 ``SOF_EARLY``; bit 2 ``ROW_SHORT``; bit 3 ``ROW_LONG``; bit 4 ``BLANK_SHORT``
+0x08   ERRORS           RW1C   0x0       bit 0 ``FRAME_DROPPED``; bit 1 ``SOF_EARLY``; bit 2 ``ROW_SHORT``; bit 3 ``ROW_LONG``; bit 4 ``BLANK_SHORT``; bit 5 ``SOF_DISABLED`` (revision A1)
 0x0C   LINE_PIXELS      RW     6144      bits 12:0, a multiple of 6 from 48 to 6,144
 0x10   FRAME_ROWS       RW     6         bits 13:0, a multiple of 6 from 6 to 16,380
 0x14   ZONE_ORIGIN      RW     0         bits 13:0, sensor column of pixel 0, a multiple of 6
@@ -108,10 +108,12 @@ offset name             access reset     fields
 0x1C   ZONE_HEIGHT      RW     1008      bits 13:0, zone height in rows, a multiple of 6, at least 6
 0x20   HYSTERESIS       RW     16        bits 7:0
 0x24   FRAME_COUNT      RO     --        bits 15:0, frames accepted since the pixel reset, wrapping
-0x28   INFO             RO     --        bits 2:0 ``NUM_DIRECTIONS``
+0x28   INFO             RO     --        bits 2:0 ``NUM_DIRECTIONS``; bits 7:4 ``METAL_REV`` (0 base revision, 1 revision A1)
 ====== ================ ====== ========= ===================================================================
 
-Bits not listed read 0 and ignore writes. Values outside the stated ranges give unspecified output but never stop the block: the next frame with legal values is processed exactly. ``STATUS.PIX_RESET`` and ``STATUS.GAINS_READY`` lag the pixel domain by the two-stage synchronizer or by up to two ``cfg_clk`` cycles. ``ERRORS`` bits are set by the pixel domain and cleared by writing 1. A pixel reset clears the pending capture of the pixel domain but not the register. ``FRAME_COUNT`` is cleared by the pixel reset.
+Bits not listed read 0 and ignore writes. Values outside the stated ranges give unspecified output but never stop the block: the next frame with legal values is processed exactly. ``STATUS.PIX_RESET`` and ``STATUS.GAINS_READY`` lag the pixel domain by the two-stage synchronizer or by up to two ``cfg_clk`` cycles. ``ERRORS`` bits are set by the pixel domain and cleared by writing 1. A flag raised by the beat that the rising ``pix_clk`` edge T samples is set in ``ERRORS`` at the first rising ``cfg_clk`` edge from T + 2 on. A write to ``ERRORS`` takes effect at the edge at which its ``s_axi_bvalid`` rises. A pixel reset clears the pending capture of the pixel domain but not the register, so a flag is lost when the pixel domain enters reset before the edge that would set it. A flag whose edge falls while the configuration domain is in reset, from the edge at which it enters reset to the edge at which it leaves, is lost too. ``FRAME_COUNT`` is cleared by the pixel reset.
+
+``INFO.METAL_REV`` tells software which function it runs on. It reads 1 in revision A1 and in the ECO revision made from it, and 0 in the base revision, whose ``ERRORS`` has no bit 5 (it reads 0 and ignores writes).
 
 Gain table
 ----------
@@ -137,8 +139,14 @@ beat in the two cycles after ``pix_rst_n`` falls                taken as usual; 
 AXI access in the two cycles after ``cfg_rst_n`` falls          may be taken; a transaction without its response at the second rising ``cfg_clk`` edge is lost
 beat in the first cycle after ``pix_rst_n`` rises               ignored: the synchronizer and then the row 0 fill run first
 AXI access in the first cycle after ``cfg_rst_n`` rises         waits: the ready outputs rise after the two-stage synchronizer releases, and the access is then taken
-``pix_in_sof`` while the snapshot has ``ENABLE`` clear          ignored, no flag
-``pix_in_sof`` during a frame or before a row 0 set is cached   the frame is dropped; ``SOF_EARLY`` and ``FRAME_DROPPED``
+``pix_in_sof`` while the snapshot has ``ENABLE`` clear          no frame starts; ``SOF_DISABLED`` alone, whatever the blanking before it (base revision: no flag)
+``pix_in_sof`` during a frame or before a row 0 set is cached   the frame is dropped; ``SOF_EARLY`` and ``FRAME_DROPPED``, and never ``SOF_DISABLED``, whatever ``ENABLE`` holds
+``CTRL`` write changing ``ENABLE`` near a ``pix_in_sof``        with no fill in progress and no frame active, the ``pix_in_sof`` sees the new ``ENABLE`` when it is sampled two or more edges after the edge at which ``s_axi_bvalid`` rises, and the old one otherwise
+flag set at the edge at which a write of 1 clears it            the flag stays set; a flag set at an earlier edge is cleared
+flag pending when the pixel domain enters reset                 lost, unless its ``cfg_clk`` edge is the one at which the domain enters reset; ``ERRORS`` keeps the flags already set
+flag raised while the configuration domain is in reset          lost; the reset clears ``ERRORS``
 short row, long row, blanking under 32 cycles                   the frame is abandoned; the matching flag and ``FRAME_DROPPED``
 ``pix_in_valid`` low inside a row                               allowed; the output beats are delayed by the gaps
 =============================================================== ====================================================================================================================================================
+
+Revision A1 flags a ``pix_in_sof`` that meets ``ENABLE`` clear. In the base revision such a ``pix_in_sof`` is ignored without a flag, ``FRAME_COUNT`` does not count it and ``STATUS`` does not show it. Software that enables the block after the readout sequencer has started streaming therefore cannot tell a frame that the block ignored from one that was never sent. A ``pix_in_sof`` before a row 0 set is cached sets only ``SOF_EARLY`` and ``FRAME_DROPPED``, as before, because software already sees it.

@@ -123,7 +123,11 @@ drop         ignores beats until the next ``pix_in_sof``
 
 The row 0 fill starts when the pixel reset ends, after the last row of a frame, when a frame is abandoned, and after every register or gain-table write, or configuration reset, that completes while the pixel domain is not active. A write that completes during a fill starts another fill after it. A fill takes its snapshot of all configuration registers in the cycle in which it starts, and a frame is processed with the latest snapshot, that of the last fill started at or before the ``pix_clk`` edge that samples its ``pix_in_sof``.
 
-The block records whether a complete row 0 set has been read into the cache since the last frame ended, a frame was abandoned, or the pixel reset ended. A ``pix_in_sof`` in the wait state, or in the fill or drop state once such a set is cached, starts an active frame when the snapshot has ``ENABLE`` set. The fill in progress and any fill pending behind it are then cancelled, and the frame starts with the cache as it stands. With ``ENABLE`` clear the ``pix_in_sof`` is ignored without a flag, and the fills go on. A ``pix_in_sof`` that arrives before a complete set has been cached, or during an active frame (a row other than ``FRAME_ROWS``), starts a dropped frame and sets ``SOF_EARLY`` and ``FRAME_DROPPED``. The fill in progress then goes on.
+The block records whether a complete row 0 set has been read into the cache since the last frame ended, a frame was abandoned, or the pixel reset ended. A ``pix_in_sof`` in the wait state, or in the fill or drop state once such a set is cached, starts an active frame when the snapshot has ``ENABLE`` set. The fill in progress and any fill pending behind it are then cancelled, and the frame starts with the cache as it stands. When the snapshot has ``ENABLE`` clear, no frame starts, ``SOF_DISABLED`` is set and the fills go on. A ``pix_in_sof`` that arrives before a complete set has been cached, or during an active frame (a row other than ``FRAME_ROWS``), starts a dropped frame and sets ``SOF_EARLY`` and ``FRAME_DROPPED``, whatever ``ENABLE`` holds. The fill in progress then goes on.
+
+``SOF_DISABLED`` was added in revision A1. In the base revision a ``pix_in_sof`` with ``ENABLE`` clear is ignored without a flag, ``FRAME_COUNT`` does not count it and ``STATUS`` does not show it. Software that enables the block after the readout sequencer has started streaming therefore cannot tell a frame that the block ignored from one that was never sent. A ``pix_in_sof`` that arrives before a complete row 0 set is cached does not set ``SOF_DISABLED``, even with ``ENABLE`` clear, because it already sets ``SOF_EARLY`` and ``FRAME_DROPPED`` and software sees it. ``SOF_DISABLED`` thus means exactly that a frame would have started there but ``ENABLE`` was clear. It is the only flag that such a ``pix_in_sof`` sets, and the blanking before it is not checked, because no frame starts.
+
+Because ``ENABLE`` is read from the snapshot, a ``CTRL`` write acts on a ``pix_in_sof`` only through the fill that it starts. When no fill is in progress and no frame is active, a ``pix_in_sof`` sampled two or more edges after the edge at which the write's ``s_axi_bvalid`` rises sees the new ``ENABLE``, and one sampled earlier sees the old.
 
 A fill reads one zone column per cycle. The six gains of a zone are its two words in the two macros, read together and written into the cache in one cycle, so every zone of the cache holds either the gains it had before the fill or those that the fill read, never a mix. Counted in rising ``pix_clk`` edges from the edge S at which a fill starts, zone column c is written into the cache at edge S + 4 + c, and the fill ends with column 8 at S + 12. A fill cancelled by a ``pix_in_sof`` sampled at edge T has written the columns due at edges up to T, and the other columns keep their gains. When no fill is in progress and no frame is active, the fill that a gain-table write starts begins one edge before the edge at which ``s_axi_bvalid`` rises, and the fill that a register write starts begins two edges after it. Zone column c therefore holds a gain written with ``s_axi_bvalid`` rising at edge B for a frame whose ``pix_in_sof`` is sampled at edge B + 3 + c or later. Later rows of the frame read the gain table as it stands at their own row-set fill.
 
@@ -296,6 +300,13 @@ kind                  cell                 count   use
 A cluster is 14 cells. The clusters are placed after global placement, where the standard cells of the core have their places, and are legalized with them. The core is cut into 10 x 2 tiles, and every tile with at least 200 free standard cells gets a cluster at their median. More clusters are then added among the cells that are still further than 240 um from every cluster, until none is. A site in a macro, its halo or a region is moved just outside. The routed base has 33 clusters, 462 cells or 1.4% of its placed cells. After legalization every standard cell of the block, the gain macros' west region, the AXI logic and the capture bands included, must have a cluster centre within 250 um, measured between cell centres.
 
 Every input is tied low through the cluster's own tie cells, and every output is left open. The logic cells, their tie cells and tie nets are ``dont_touch``. The flop's clock, reset, scan input and scan enable are tied low too, so it is no sink of the clock tree, takes no part in the scan chains and holds its reset. It is not ``dont_touch``, since the tree builder stops on a ``dont_touch`` flop. A fix that uses it joins its clock pin to the nearest leaf net of its clock and its reset to that domain's reset. Every spare cell is named ``spare_<cluster>_<kind>_<n>``. The ECO revision leaves every spare where it is.
+
+Revision A1 in metal
+~~~~~~~~~~~~~~~~~~~~
+
+Revision A1 is built from the base revision's routed database by a change in wiring only. The new logic takes 13 spare cells of the clusters ``spare_06``, ``spare_07`` and ``spare_08``, listed pin by pin in ``flow/izola_rms/a1_patch.txt``. Every cell, filler and diode keeps its base place, and the new routes stay on Metal1 to Metal3, Via1 and Via2, so the masks from Via3 up are reused. The three used spare flops hold ``error_event_q[5]`` and ``error_hold_q[5]`` in the pixel domain and ``errors_q[5]`` in the configuration domain. Each is clocked from a leaf net of its own clock near it and reset from its domain's reset tree.
+
+The used flops stay out of the scan chains. Their scan input and scan enable stay on the cluster's tie net, so in shift mode they keep capturing their functional input. Joining a chain in metal would cut two chain links for each flop and change the chain table, the shift test and the test program of the top, and the ECO revision would have to carry that change too. The flags that they hold are reached from the AXI port, where the bench tests them. Outside the chains, the chain table, ``scripts/scan_shift`` and the scan test of the top stay those of the base. The cost is the stuck-at faults of the patch that reach a chain only through these three flops: the event decode and the flag's set and clear logic, about 40 faults, which no scan pattern observes. The read terms of ``s_axi_rdata[4]`` and ``[5]`` are captured by chain flops and stay covered. No fault simulation was run to count them exactly.
 
 Routing and repair after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

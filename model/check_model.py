@@ -323,9 +323,36 @@ def check_frame_control(failures):
     failures.check([f.status for f in result.frames] == ["accepted", "accepted"],
                    "a write during an active frame starts no fill of its own")
 
+    check_sof_disabled(failures, gains, good, gap)
+
+
+def check_sof_disabled(failures, gains, good, gap):
     disabled = model.Config(enable=False, line_pixels=48, frame_rows=6)
-    result = model.run_stream(good, disabled, gains)
-    failures.check([f.status for f in result.frames] == ["ignored"] and not result.beats, "ENABLE clear")
+    flag = 1 << model.ERROR_BITS["SOF_DISABLED"]
+    dropped = (1 << model.ERROR_BITS["FRAME_DROPPED"]) | (1 << model.ERROR_BITS["SOF_EARLY"])
+    short_gap = [gen_cases.IDLE] * 20
+    for metal_rev, name, expected in ((model.METAL_REV_BASE, "base", 0), (model.METAL_REV_A1, "A1", flag)):
+        result = model.run_stream(good, disabled, gains, metal_rev=metal_rev)
+        failures.check([f.status for f in result.frames] == ["ignored"] and not result.beats,
+                       f"{name}: a sof with ENABLE clear must be ignored")
+        failures.check(result.errors() == expected, f"{name}: a sof with ENABLE clear gives ERRORS 0x{result.errors():02x}")
+
+        # the blanking rule does not apply with ENABLE clear
+        result = model.run_stream(good + short_gap + good, disabled, gains, metal_rev=metal_rev)
+        failures.check([f.status for f in result.frames] == ["ignored", "ignored"] and result.errors() == expected,
+                       f"{name}: a sof with ENABLE clear 20 cycles behind a beat gives ERRORS 0x{result.errors():02x}")
+
+        # before a row 0 set is cached the sof is early whatever ENABLE holds
+        lead = [gen_cases.IDLE] * 3
+        result = model.run_stream(lead + good + gap + good, disabled, gains, fill_cycles=14,
+                                  metal_rev=metal_rev, after_reset=True)
+        failures.check([(f.status, f.reason) for f in result.frames] == [("dropped", "SOF_EARLY"), ("ignored", "SOF_DISABLED" if expected else "")],
+                       f"{name}: sofs with ENABLE clear after a pixel reset: {[(f.status, f.reason) for f in result.frames]}")
+        failures.check(result.errors() == dropped | expected,
+                       f"{name}: sofs with ENABLE clear after a pixel reset give ERRORS 0x{result.errors():02x}")
+
+    failures.check(model.info_value(model.METAL_REV_BASE, 6) == 0x06 and model.info_value(model.METAL_REV_A1, 6) == 0x16,
+                   "INFO of the base revision and of A1 with NUM_DIRECTIONS 6")
 
 
 def main():

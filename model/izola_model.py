@@ -33,6 +33,23 @@ REGISTER_OFFSETS = {
 MODE_REMOSAIC = 0
 MODE_BINNING = 1
 
+# INFO.METAL_REV of the base revision and of revision A1, which adds ERRORS.SOF_DISABLED
+METAL_REV_BASE = 0
+METAL_REV_A1 = 1
+
+ERROR_BITS = {
+    "FRAME_DROPPED": 0,
+    "SOF_EARLY": 1,
+    "ROW_SHORT": 2,
+    "ROW_LONG": 3,
+    "BLANK_SHORT": 4,
+    "SOF_DISABLED": 5,
+}
+
+
+def info_value(metal_rev, num_directions):
+    return (metal_rev << 4) | num_directions
+
 
 @dataclass
 class Config:
@@ -357,19 +374,37 @@ class StreamResult:
     def accepted(self):
         return [frame for frame in self.frames if frame.status == "accepted"]
 
+    def errors(self):
+        """ERRORS after the stream, set by the reasons of the frames.
+
+        A beat on which several conditions hold gives only its first reason, in
+        the order SOF_EARLY, ROW_SHORT, ROW_LONG, BLANK_SHORT.
+        """
+        value = 0
+        for frame in self.frames:
+            if frame.status in ("dropped", "abandoned"):
+                value |= 1 << ERROR_BITS["FRAME_DROPPED"]
+            if frame.reason in ERROR_BITS:
+                value |= 1 << ERROR_BITS[frame.reason]
+        return value
+
 
 def run_stream(cycles, config, gain_words, num_directions=4, table=None,
-               fill_cycles=0, bias=4, write_cycles=()):
+               fill_cycles=0, bias=4, write_cycles=(), metal_rev=METAL_REV_A1, after_reset=False):
     """Frames and output beats of a stream of (valid, sof, sol, data) cycles.
 
     The pixel domain starts in the wait state with a complete row 0 set in its
-    cache. A row 0 fill is taken to last fill_cycles cycles. One starts at every
+    cache, or with after_reset as the pixel reset leaves it: beats dropped and
+    the first row 0 fill started at cycle 0. A row 0 fill is taken to last
+    fill_cycles cycles. One starts at every
     frame end and abandonment, and at every cycle in write_cycles (a register or
     gain write seen by the pixel domain) outside an active frame, behind the
     fill in progress if there is one. The fills only decide whether a
     pix_in_sof starts a frame. Every row is corrected with gain_words, so a
     stream whose writes change the gains of zone row 0 shortly before a
-    pix_in_sof is outside the model.
+    pix_in_sof is outside the model. With ENABLE clear a pix_in_sof that finds
+    a row 0 set cached gives an ignored frame, which revision A1 flags with
+    SOF_DISABLED and the base revision (metal_rev 0) does not flag.
     """
     line_pixels = config.line_pixels
     frame_rows = config.frame_rows
@@ -378,6 +413,10 @@ def run_stream(cycles, config, gain_words, num_directions=4, table=None,
     fill_end = -1
     fill_pending = False
     cached = True
+    if after_reset:
+        state = "drop"
+        cached = False
+        fill_end = fill_cycles
     writes = sorted(write_cycles)
     current = None
     row = []
@@ -440,7 +479,9 @@ def run_stream(cycles, config, gain_words, num_directions=4, table=None,
                 state = "drop"
                 continue
             if not config.enable:
-                frames.append(Frame(start_cycle=t, status="ignored", reason="ENABLE clear"))
+                # the blanking rule is not checked, because no frame starts
+                reason = "SOF_DISABLED" if metal_rev >= METAL_REV_A1 else ""
+                frames.append(Frame(start_cycle=t, status="ignored", reason=reason))
                 continue
             current = Frame(start_cycle=t, status="active")
             frames.append(current)

@@ -40,6 +40,7 @@ module izola_rms_tb;
   localparam logic [31:0] ROW_SHORT = 32'h04;
   localparam logic [31:0] ROW_LONG = 32'h08;
   localparam logic [31:0] BLANK_SHORT = 32'h10;
+  localparam logic [31:0] SOF_DISABLED = 32'h20;
 
   // stream styles: the case's own cycles, back-to-back beats, or own gaps
   localparam int STYLE_AS_IS = 0;
@@ -165,6 +166,14 @@ module izola_rms_tb;
     $display("ERROR at cycle %0d: %s", cycle, text);
     if (errors >= MAX_ERRORS) fail_now($sformatf("%0d errors, stopped", errors));
   endtask
+
+  // INFO.METAL_REV, read after the first reset, and the flag that revision A1 adds
+  logic [3:0] metal_rev;
+  logic [31:0] sof_disabled_flag;
+
+  function automatic logic [31:0] info_value();
+    return {24'd0, metal_rev, 1'b0, 3'(NUM_DIRECTIONS)};
+  endfunction
 
   function automatic string pixels(input logic [29:0] data);
     return $sformatf("[%0d %0d %0d]", data[9:0], data[19:10], data[29:20]);
@@ -371,6 +380,13 @@ module izola_rms_tb;
     abandon_cycle = cycle + 1;
   endtask
 
+  // rising pix_clk edges, counted as cycle counts them, at which the last sof was
+  // sampled, s_axi_bvalid last rose and the pixel domain last entered reset
+  int sof_edge;
+  int response_edge;
+  int pix_reset_edge;
+  int cfg_rise_parity;
+
   // markers and data carry noise while pix_in_valid is low
   always @(negedge pix_clk) begin : driver
     stimulus_t next;
@@ -381,6 +397,7 @@ module izola_rms_tb;
     if (next.release_reset) pix_rst_n = 1'b1;
     if (next.opens_frame && abandon_lenient && lenient_until < 0) lenient_until = cycle;
     if (next.fault) abandon(1'b1, int'(next.serial));
+    if (next.valid && next.sof) sof_edge = cycle + 1;
     if (next.valid) begin
       pix_in_valid = 1'b1;
       pix_in_sof = next.sof;
@@ -620,6 +637,23 @@ module izola_rms_tb;
     cfg_reset_stages <= {cfg_reset_stages[0], cfg_rst_n};
     if (!cfg_rst_n) cfg_reset_edges++;
   end
+
+  always @(negedge pix_clk) begin : edge_tracker
+    logic bvalid_before;
+    logic pix_reset_before;
+
+    if (cfg_clk) cfg_rise_parity = cycle % 2;
+    if (s_axi_bvalid && !bvalid_before) response_edge = cycle;
+    if (!pix_reset_stages[1] && !pix_reset_before) pix_reset_edge = cycle;
+    bvalid_before = s_axi_bvalid;
+    pix_reset_before = !pix_reset_stages[1];
+  end
+
+  // ERRORS records a flag of the beat sampled at edge T at the first rising
+  // cfg_clk edge from T + 2 on
+  function automatic int capture_edge(input int sampled);
+    return (sampled + 2) % 2 == cfg_rise_parity ? sampled + 2 : sampled + 3;
+  endfunction
 
   // every reset pulse of the bench lasts at least three cycles of its running
   // clock, except the direct pulses of run_scan_reset in scan mode
@@ -873,7 +907,7 @@ module izola_rms_tb;
   function automatic logic [31:0] register_mask(input logic [12:0] address);
     case (address & 13'h1FFC)
       ADDR_CTRL: return 32'h3;
-      ADDR_ERRORS: return 32'h1F;
+      ADDR_ERRORS: return 32'h1F | sof_disabled_flag;
       ADDR_LINE_PIXELS: return 32'h1FFF;
       ADDR_FRAME_ROWS, ADDR_ZONE_ORIGIN, ADDR_ZONE_WIDTH, ADDR_ZONE_HEIGHT: return 32'h3FFF;
       ADDR_HYSTERESIS: return 32'hFF;
@@ -952,6 +986,21 @@ module izola_rms_tb;
     wait_status(0, 1'b0, "STATUS.PIX_RESET to clear after reset");
   endtask
 
+  // the bench expects the function of the revision that INFO.METAL_REV names
+  task automatic read_info();
+    logic [31:0] data;
+    string revision;
+
+    axi_read(ADDR_INFO, data, OKAY);
+    if ($isunknown(data)) fail_now($sformatf("INFO reads 0x%h", data));
+    metal_rev = data[7:4];
+    if (metal_rev > 4'd1) fail_now($sformatf("INFO 0x%h: METAL_REV %0d, expected 0 (base) or 1 (A1)", data, metal_rev));
+    sof_disabled_flag = metal_rev == 4'd1 ? SOF_DISABLED : 32'h0;
+    if (data !== info_value()) record_error($sformatf("INFO 0x%h, expected 0x%h", data, info_value()));
+    revision = metal_rev == 4'd1 ? "revision A1" : "base";
+    $display("INFO 0x%h: METAL_REV %0d, %s function expected", data, metal_rev, revision);
+  endtask
+
   // runs
   task automatic run_case(input string name, input int style);
     load_case(name);
@@ -1002,11 +1051,12 @@ module izola_rms_tb;
 
   // the sof of frame 0 is sampled the given number of rising pix_clk edges after
   // the edge of the write response
-  task automatic write_before_sof(input logic [12:0] address, input logic [31:0] data, input int lead, input int style);
+  task automatic write_before_sof(input logic [12:0] address, input logic [31:0] data, input int lead, input int style,
+                                  input bit expect_output);
     if (stimulus.size() != 0) fail_now("bench: input still queued before a write ahead of sof");
     axi_write(address, data, 4'hF, OKAY);
     @(posedge pix_clk);
-    play_frame(0, style, 1'b1, lead - 1, FAULT_NONE, 0, 0, 1'b0);
+    play_frame(0, style, expect_output, lead - 1, FAULT_NONE, 0, 0, 1'b0);
   endtask
 
   task automatic run_gain_sequence();
@@ -1039,7 +1089,7 @@ module izola_rms_tb;
     frames = 2;
     for (int lead = 3; lead <= 6; lead++) begin
       word = 81 + 97 * (lead - 3);
-      write_before_sof(ADDR_GAINS + 13'(4 * word), ~case_gains[word], lead, STYLE_AS_IS);
+      write_before_sof(ADDR_GAINS + 13'(4 * word), ~case_gains[word], lead, STYLE_AS_IS, 1'b1);
       $display("gain_seq: gain word %0d (zone row %0d) written, sof %0d pix_clk cycles after the response", word, word / 81, lead);
       finish_output();
       frames++;
@@ -1050,7 +1100,7 @@ module izola_rms_tb;
     // row 0 zones rewritten with the gains they hold
     foreach (rewrites[i]) begin
       word = rewrites[i];
-      write_before_sof(ADDR_GAINS + 13'(4 * word), case_gains[word], 2 * i + 1, STYLE_AS_IS);
+      write_before_sof(ADDR_GAINS + 13'(4 * word), case_gains[word], 2 * i + 1, STYLE_AS_IS, 1'b1);
       $display("gain_seq: gain word %0d (zone %0d) rewritten, sof %0d pix_clk cycles after the response", word, word / 9, 2 * i + 1);
       finish_output();
       frames++;
@@ -1345,13 +1395,14 @@ module izola_rms_tb;
     if (data !== 32'h55) record_error($sformatf("HYSTERESIS read after the write in the same cycle gave 0x%h, expected 0x55", data));
     axi_write(ADDR_HYSTERESIS, 16, 4'hF, OKAY);
     check_reset_values();
-    check_read(ADDR_INFO, NUM_DIRECTIONS, '1, "INFO after the configuration reset");
+    check_read(ADDR_INFO, info_value(), '1, "INFO after the configuration reset");
 
     // the frame in progress ends exactly, and the next is not taken
     finish_output();
     play_frame(1, STYLE_AS_IS, 1'b0, FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
     finish_output();
-    check_errors(0, "after a frame with ENABLE clear");
+    check_errors(sof_disabled_flag, "after a frame with ENABLE clear");
+    axi_write(ADDR_ERRORS, SOF_DISABLED, 4'hF, OKAY);
 
     load_registers();
     wait_gains_ready();
@@ -1470,7 +1521,7 @@ module izola_rms_tb;
     wait_gains_ready();
     check_reset_values();
     check_read(ADDR_FRAME_COUNT, 0, '1, "FRAME_COUNT reset value");
-    check_read(ADDR_INFO, NUM_DIRECTIONS, '1, "INFO.NUM_DIRECTIONS");
+    check_read(ADDR_INFO, info_value(), '1, "INFO");
     check_read(ADDR_STATUS, 32'h2, '1, "STATUS idle after reset");
 
     // byte strobes and unused bits
@@ -1505,12 +1556,12 @@ module izola_rms_tb;
     axi_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF, 4'hF, OKAY);
     check_read(ADDR_FRAME_COUNT, 0, '1, "FRAME_COUNT is read-only");
     axi_write(ADDR_INFO, 32'hFFFF_FFFF, 4'hF, OKAY);
-    check_read(ADDR_INFO, NUM_DIRECTIONS, '1, "INFO is read-only");
+    check_read(ADDR_INFO, info_value(), '1, "INFO is read-only");
     axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
-    axi_write(13'h002C, 32'hFFFF_FFFF, 4'hF, OKAY);
-    check_read(13'h002C, 0, '1, "unused register 0x2C");
-    axi_write(13'h00FC, 32'hFFFF_FFFF, 4'hF, OKAY);
-    check_read(13'h00FC, 0, '1, "unused register 0xFC");
+    for (int address = 'h2C; address <= 'hFC; address += 4) begin
+      axi_write(13'(address), 32'hFFFF_FFFF, 4'hF, OKAY);
+      check_read(13'(address), 0, '1, $sformatf("unused register 0x%h", 13'(address)));
+    end
     restore_reset_values();
 
     // gain table
@@ -1610,6 +1661,7 @@ module izola_rms_tb;
 
   task automatic run_errors();
     int rows;
+    int frames;
 
     load_case("rm_small");
     configure();
@@ -1655,7 +1707,7 @@ module izola_rms_tb;
     // a register write while waiting starts a fill, and a sof right behind it
     // still finds the row 0 set that the last frame left in the cache
     $display("errors: sof 2 cycles after a register write response");
-    write_before_sof(ADDR_HYSTERESIS, case_register(ADDR_HYSTERESIS, 16), 2, STYLE_PACKED);
+    write_before_sof(ADDR_HYSTERESIS, case_register(ADDR_HYSTERESIS, 16), 2, STYLE_PACKED, 1'b1);
     finish_output();
     check_errors(0, "after a sof during the fill that a register write started");
 
@@ -1668,14 +1720,275 @@ module izola_rms_tb;
     finish_output();
     play_frame(1, STYLE_PACKED, 1'b0, SETTLE_CYCLES, FAULT_NONE, 0, 0, 1'b0);
     finish_output();
-    check_errors(ROW_SHORT | FRAME_DROPPED, "after a sof with ENABLE clear in the drop state");
-    axi_write(ADDR_ERRORS, ROW_SHORT | FRAME_DROPPED, 4'hF, OKAY);
+    check_errors(ROW_SHORT | FRAME_DROPPED | sof_disabled_flag, "after a sof with ENABLE clear in the drop state");
+    axi_write(ADDR_ERRORS, ROW_SHORT | FRAME_DROPPED | SOF_DISABLED, 4'hF, OKAY);
     axi_write(ADDR_CTRL, case_register(ADDR_CTRL, 3), 4'hF, OKAY);
     wait_cycles(SETTLE_CYCLES);
     play_frame(1, STYLE_PACKED, 1'b1, FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
     finish_output();
+    check_errors(0, "after a clean frame");
+
+    run_disabled_sofs();
+    run_disabled_pixel_resets();
+    run_flag_clear_race();
+    run_enable_race();
+    run_disabled_cfg_reset();
+
+    load_registers();
+    wait_gains_ready();
+    read_frame_count(frames);
+    play_frame(1, STYLE_PACKED, 1'b1, FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
+    finish_output();
     check_errors(0, "at the end");
+    check_read(ADDR_FRAME_COUNT, frames + 1, 32'hFFFF, "FRAME_COUNT at the end");
     $display("errors: %0d output beats of abandoned frames were not checked", unspecified_beats);
+  endtask
+
+  task automatic read_frame_count(output int frames);
+    logic [31:0] data;
+    axi_read(ADDR_FRAME_COUNT, data, OKAY);
+    frames = int'(data[15:0]);
+  endtask
+
+  task automatic write_enable(input bit enable);
+    axi_write(ADDR_CTRL, (case_register(ADDR_CTRL, 3) & ~32'h1) | 32'(enable), 4'hF, OKAY);
+  endtask
+
+  // the first beat of frame 0 alone
+  task automatic push_sof();
+    stimulus_t entry;
+    entry = '0;
+    entry.valid = 1'b1;
+    entry.sof = 1'b1;
+    entry.sol = 1'b1;
+    entry.data = case_in[in_first[0]][29:0];
+    stimulus.push_back(entry);
+  endtask
+
+  task automatic pulse_pix_reset();
+    @(negedge pix_clk);
+    pix_rst_n = 1'b0;
+    wait_cycles(8);
+    pix_rst_n = 1'b1;
+    wait_gains_ready();
+  endtask
+
+  // sofs that start no frame because the snapshot has ENABLE clear, with a row 0 set cached
+  task automatic run_disabled_sofs();
+    stimulus_t entry;
+    int frames;
+    int offset;
+
+    write_enable(1'b0);
+    wait_gains_ready();
+    read_frame_count(frames);
+
+    $display("errors: sof with ENABLE clear in the wait state");
+    play_frame(1, STYLE_PACKED, 1'b0, FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
+    finish_output();
+    check_errors(sof_disabled_flag, "after a sof with ENABLE clear in the wait state");
+    check_read(ADDR_STATUS, 32'h2, 32'h6, "STATUS after a sof with ENABLE clear");
+    check_read(ADDR_FRAME_COUNT, frames, 32'hFFFF, "FRAME_COUNT after a sof with ENABLE clear");
+    clear_errors(SOF_DISABLED);
+
+    $display("errors: sof with ENABLE clear 20 cycles behind a beat");
+    entry = '0;
+    entry.valid = 1'b1;
+    entry.sol = 1'b1;
+    entry.data = case_in[in_first[0]][29:0];
+    stimulus.push_back(entry);
+    push_idle(SHORT_BLANK);
+    push_sof();
+    finish_stream();
+    wait_cycles(8);
+    check_errors(sof_disabled_flag, "after a sof with ENABLE clear 20 cycles behind a beat");
+    clear_errors(SOF_DISABLED);
+
+    $display("errors: sof with ENABLE clear during the fill that a register write starts");
+    write_before_sof(ADDR_HYSTERESIS, case_register(ADDR_HYSTERESIS, 16), 4, STYLE_PACKED, 1'b0);
+    finish_output();
+    offset = sof_edge - response_edge;
+    $display("errors: sof sampled %0d edges after s_axi_bvalid rose", offset);
+    if (offset < 3 || offset > 12) fail_now($sformatf("bench: sof %0d edges after the write response, not inside the fill", offset));
+    check_errors(sof_disabled_flag, "after a sof with ENABLE clear during a fill");
+    check_read(ADDR_FRAME_COUNT, frames, 32'hFFFF, "FRAME_COUNT after a sof with ENABLE clear during a fill");
+  endtask
+
+  // The pixel domain enters reset at edge R, one to three edges after a sof with
+  // ENABLE clear is sampled at edge T, with T on both cfg_clk phases. The flag is
+  // recorded when R is not before its cfg_clk edge, and is lost otherwise.
+  task automatic run_disabled_pixel_resets();
+    stimulus_t entry;
+    string outcome;
+    bit kept;
+    bit seen_lost;
+    bit seen_same_edge;
+
+    $display("errors: SOF_DISABLED through a pixel reset");
+    pulse_pix_reset();
+    check_errors(sof_disabled_flag, "kept through a pixel reset");
+    clear_errors(SOF_DISABLED);
+
+    seen_lost = 1'b0;
+    seen_same_edge = 1'b0;
+    for (int trial = 0; trial < 6; trial++) begin
+      @(posedge pix_clk);
+      if ((cycle + trial) % 2 == 0) @(posedge pix_clk);
+      push_sof();
+      @(negedge pix_clk);
+      repeat (trial / 2) @(negedge pix_clk);
+      pix_rst_n = 1'b0;
+      wait_cycles(8);
+      pix_rst_n = 1'b1;
+      wait_gains_ready();
+      kept = pix_reset_edge >= capture_edge(sof_edge);
+      if (!kept) seen_lost = 1'b1;
+      if (pix_reset_edge == capture_edge(sof_edge)) seen_same_edge = 1'b1;
+      outcome = kept ? "kept" : "lost";
+      $display("errors: sof at edge T, pixel reset from T + %0d, recording edge T + %0d: flag %s",
+               pix_reset_edge - sof_edge, capture_edge(sof_edge) - sof_edge, outcome);
+      check_errors(kept ? sof_disabled_flag : 0,
+                   $sformatf("after a sof with ENABLE clear and a pixel reset from %0d edges later", pix_reset_edge - sof_edge));
+      clear_errors(SOF_DISABLED);
+    end
+    if (!seen_lost || !seen_same_edge) fail_now("bench: the pixel reset trials missed a lost flag or a reset on the recording edge");
+
+    // no row 0 set is cached in the first fill after a pixel reset
+    $display("errors: sof with ENABLE clear 3 cycles after the pixel domain leaves reset");
+    @(negedge pix_clk);
+    pix_rst_n = 1'b0;
+    wait_cycles(8);
+    entry = '0;
+    entry.release_reset = 1'b1;
+    stimulus.push_back(entry);
+    play_frame(0, STYLE_PACKED, 1'b0, 3, FAULT_NONE, 0, 0, 1'b0);
+    finish_output();
+    check_errors(SOF_EARLY | FRAME_DROPPED, "after a sof with ENABLE clear before a row 0 set is cached");
+    clear_errors(SOF_EARLY | FRAME_DROPPED);
+    play_frame(1, STYLE_PACKED, 1'b0, FRAME_GAP, FAULT_NONE, 0, 0, 1'b0);
+    finish_output();
+    check_errors(sof_disabled_flag, "after a sof with ENABLE clear in the drop state behind it");
+    check_read(ADDR_FRAME_COUNT, 0, 32'hFFFF, "FRAME_COUNT after sofs with ENABLE clear behind a pixel reset");
+    clear_errors(SOF_DISABLED);
+  endtask
+
+  // A write of 1 to SOF_DISABLED takes effect at the edge B at which s_axi_bvalid
+  // rises. A flag recorded at B survives it, one recorded before B is cleared.
+  task automatic run_flag_clear_race();
+    string outcome;
+    int offset;
+    bit kept;
+    bit seen_cleared;
+    bit seen_same_edge;
+
+    $display("errors: sofs with ENABLE clear around a write of 1 to SOF_DISABLED");
+    seen_cleared = 1'b0;
+    seen_same_edge = 1'b0;
+    for (int lead = 1; lead <= 6; lead++) begin
+      wait_gains_ready();
+      cfg_drive_point();
+      fork
+        axi_write(ADDR_ERRORS, SOF_DISABLED, 4'hF, OKAY);
+        begin
+          repeat (lead) @(posedge pix_clk);
+          push_sof();
+        end
+      join
+      wait_cycles(8);
+      offset = sof_edge - response_edge;
+      kept = capture_edge(sof_edge) >= response_edge;
+      if (!kept) seen_cleared = 1'b1;
+      if (capture_edge(sof_edge) == response_edge) seen_same_edge = 1'b1;
+      outcome = kept ? "kept" : "cleared";
+      $display("errors: sof sampled %0d edges from edge B, recorded %0d edges from it: flag %s", offset, capture_edge(sof_edge) - response_edge, outcome);
+      check_errors(kept ? sof_disabled_flag : 0, $sformatf("after a sof %0d edges from the response of a write clearing SOF_DISABLED", offset));
+      clear_errors(SOF_DISABLED);
+    end
+    if (!seen_cleared || !seen_same_edge) fail_now("bench: the clear trials missed a cleared flag or a flag recorded on the response edge");
+  endtask
+
+  // A CTRL write answered at edge B starts a fill, and takes its snapshot, at B + 2.
+  // A sof sampled at B + 1 or earlier sees the old ENABLE, one at B + 2 or later the new.
+  task automatic run_enable_race();
+    string outcome;
+    bit enable;
+    bit taken;
+    bit seen_taken;
+    bit seen_ignored;
+    int frames;
+    int offset;
+
+    read_frame_count(frames);
+    for (int direction = 0; direction < 2; direction++) begin
+      seen_taken = 1'b0;
+      seen_ignored = 1'b0;
+      enable = direction == 0;
+      outcome = enable ? "set" : "cleared";
+      $display("errors: ENABLE %s around a sof", outcome);
+      for (int lead = 4; lead <= 8; lead++) begin
+        write_enable(!enable);
+        wait_gains_ready();
+        sof_edge = -1;
+        cfg_drive_point();
+        fork
+          write_enable(enable);
+          begin
+            repeat (lead) @(posedge pix_clk);
+            play_frame(0, STYLE_PACKED, 1'b0, 0, FAULT_NONE, 0, 0, 1'b0);
+          end
+        join
+        wait_cycles(8);
+        if (sof_edge < 0) fail_now("bench: no sof sampled around the CTRL write");
+        offset = sof_edge - response_edge;
+        taken = enable ? offset >= 2 : offset <= 1;
+        if (taken) push_expected(0, frame_serial - 1, 1'b0);
+        finish_output();
+        if (taken) begin
+          frames++;
+          seen_taken = 1'b1;
+        end else begin
+          seen_ignored = 1'b1;
+        end
+        outcome = taken ? "taken" : "ignored";
+        $display("errors: sof sampled %0d edges from edge B, frame %s", offset, outcome);
+        outcome = enable ? "setting" : "clearing";
+        check_errors(taken ? 0 : sof_disabled_flag, $sformatf("after a sof %0d edges from a CTRL write %s ENABLE", offset, outcome));
+        check_read(ADDR_FRAME_COUNT, frames, 32'hFFFF, $sformatf("FRAME_COUNT after a sof %0d edges from a CTRL write", offset));
+        if (!taken) clear_errors(SOF_DISABLED);
+      end
+      if (!seen_taken || !seen_ignored) fail_now("bench: the CTRL write trials did not reach both sides of the snapshot edge");
+    end
+  endtask
+
+  // a configuration reset clears the flag, a flag raised during it is lost, and
+  // the sof behind it sets the flag, since the reset cleared ENABLE
+  task automatic run_disabled_cfg_reset();
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] data;
+    int write_edge;
+    int read_edge;
+
+    $display("errors: SOF_DISABLED through a configuration reset");
+    write_enable(1'b0);
+    wait_gains_ready();
+    push_sof();
+    wait_cycles(8);
+    check_errors(sof_disabled_flag, "before the configuration reset");
+    cfg_drive_point();
+    cfg_rst_n = 1'b0;
+    repeat (3) cfg_drive_point();
+    push_sof();
+    repeat (5) cfg_drive_point();
+    axi_access(1'b0, 1'b1, '0, '0, '0, ADDR_ERRORS, 0, 1'b1, write_response, read_response, data, write_edge, read_edge);
+    if (read_response !== OKAY || data !== 32'h0)
+      record_error($sformatf("ERRORS read offered as cfg_rst_n rose: %s 0x%h, expected OKAY 0", response_name(read_response), data));
+    check_reset_values();
+    wait_gains_ready();
+    push_sof();
+    wait_cycles(8);
+    check_errors(sof_disabled_flag, "after a sof behind a configuration reset");
+    clear_errors(SOF_DISABLED);
   endtask
 
   // Scan mode with scan_en low, as in the capture cycles of a scan test: the
@@ -1816,9 +2129,17 @@ module izola_rms_tb;
     stimulus.delete();
     expected.delete();
 
+    metal_rev = '0;
+    sof_disabled_flag = '0;
+    sof_edge = -1;
+    response_edge = -1;
+    pix_reset_edge = -1;
+    cfg_rise_parity = 1;
+
     if (!$value$plusargs("test=%s", test)) test = "rm_small";
     reset_block();
     $display("test %s, pix_clk period %.3f ns", test, period_ns);
+    read_info();
 
     if (test == "rm_small") run_case_pair("rm_small", "rm_origin");
     else if (test == "bn_small") run_case("bn_small", STYLE_AS_IS);
