@@ -33,7 +33,7 @@ scan: $(BUILD_DIR)/8_stitch.odb
 cts: $(BUILD_DIR)/9_cts.odb
 route: $(BUILD_DIR)/11_route.odb
 gds: $(BUILD_DIR)/final.gds
-final: $(BUILD_DIR)/final.gds doc/layout.png doc/congestion.png doc/spares.rst
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/headline.rpt doc/layout.png doc/congestion.png
 
 # Stages rerun when the content of their inputs changes, not their dates.
 # A stamp holds the inputs' hashes and is rewritten only when they differ.
@@ -73,7 +73,23 @@ $(eval $(call openroad_stage,12_post_route,post_route,$(BUILD_DIR)/11_route.odb,
 $(eval $(call openroad_stage,13_trunk_space,trunk_space,$(BUILD_DIR)/12_post_route.odb,$(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/rule_nets.tcl $(CONSTRAINTS)))
 $(eval $(call openroad_stage,final,final,$(BUILD_DIR)/13_trunk_space.odb,$(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS)))
 
--include flow/eco.mk flow/views.mk
+-include flow/a1.mk flow/eco.mk flow/views.mk
+
+# Headline timing of a revision's final database in sign-off's modes, one
+# session a constraint set, beside the flow's own set with scan_en free
+# (flow), which only the base's stages repair against.
+define headline_rules
+$(1)/reports/headline.rpt: $(1)/final.odb $(FLOW_DIR)/stages/headline.tcl $(FLOW_COMMON) $(CONSTRAINTS) constraints/$(BLOCK).func_eco.sdc
+	@mkdir -p $(1)/reports
+	{ echo "# headline timing of $(1)/final.odb on its final extraction, by flow/stages/headline.tcl"; \
+	  for mode in $(2); do BUILD_DIR=$(1) HEADLINE_MODE=$$$$mode $(OPENROAD) $(FLOW_DIR)/stages/headline.tcl 2>&1 | grep "^headline:"; done; } > $$@.new
+	@test $$$$(grep -c "^headline:" $$@.new) -eq $$$$((2 * $(words $(2)))) || { echo "headline: a constraint set gave no figures"; false; }
+	mv $$@.new $$@
+	@cat $$@
+endef
+$(eval $(call headline_rules,$(BUILD_DIR),func shift flow))
+$(eval $(call headline_rules,$(A1_DIR),func shift))
+$(eval $(call headline_rules,$(ECO_DIR),func_eco shift))
 
 # GDS and picture
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -113,32 +129,35 @@ doc/layout.png: $(BUILD_DIR)/final.gds $(FLOW_DIR)/stages/picture.py
 doc/layout_eco.png: $(ECO_DIR)/final.gds $(FLOW_DIR)/stages/picture.py
 	klayout -zz -r $(FLOW_DIR)/stages/picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200
 
-# spare cells of the routed base, with their places
-doc/spares.rst: $(BUILD_DIR)/final.odb scripts/spares.tcl
-	SPARE_DB=$(BUILD_DIR)/final.odb SPARE_TABLE=$@ $(OPENROAD) scripts/spares.tcl > $(LOG_DIR)/spares.log 2>&1 || (tail -5 $(LOG_DIR)/spares.log; false)
+# spare cells of revision A1, with their places; those that its patch uses
+# are marked
+doc/spares.rst: $(A1_DIR)/final.odb scripts/spares.tcl
+	SPARE_DB=$(A1_DIR)/final.odb SPARE_TABLE=$@ $(OPENROAD) scripts/spares.tcl > $(A1_DIR)/logs/spares.log 2>&1 || (tail -5 $(A1_DIR)/logs/spares.log; false)
 
 # congestion map of the global routes
 doc/congestion.png: $(BUILD_DIR)/10_global_route.odb $(FLOW_DIR)/stages/congestion.tcl $(FLOW_DIR)/stages/congestion.py
 	CONGESTION_DATA=$(BUILD_DIR)/congestion.txt $(OPENROAD) $(FLOW_DIR)/stages/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1
 	python3 $(FLOW_DIR)/stages/congestion.py $(BUILD_DIR)/congestion.txt $@
 
-# Sign-off rebuilds whatever is out of date, down to both revisions' GDS and
-# views, then runs the command on both revisions side by side and the
-# project's own checks. A check is a make target in PROJECT_CHECKS or
-# ECO_CHECKS, and every one of them runs even after a failure.
+# Sign-off rebuilds whatever is out of date, down to every revision's GDS
+# and views, then runs the command on the base, A1 and the ECO revision side
+# by side and the project's own checks. A check is a make target in
+# PROJECT_CHECKS, A1_CHECKS or ECO_CHECKS, and every one of them runs even
+# after a failure.
 # SIGNOFF_FLAGS passes --record or --release through.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF_JOBS ?= 5
 PROJECT_CHECKS ?= check-floorplan-final check-clock-final check-scan-final check-reset-final check-base-digest
 
-signoff: final eco views doc/layout_eco.png
+signoff: final a1 $(A1_DIR)/synth.v eco views doc/layout_eco.png
 	status=0; \
 	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOG_DIR)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/$(BLOCK)_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(A1_SIGNOFF_OUT) > $(A1_DIR)/logs/signoff.log 2>&1 & a1=$$!; \
 	signoff run signoff/$(BLOCK)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_DIR)/logs/signoff.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat $(LOG_DIR)/signoff.log $(ECO_DIR)/logs/signoff.log; \
-	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	wait $$base || status=1; wait $$a1 || status=1; wait $$eco || status=1; \
+	cat $(LOG_DIR)/signoff.log $(A1_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log; \
+	for check in $(PROJECT_CHECKS) $(A1_CHECKS) $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 signoff-base: final
@@ -219,8 +238,16 @@ ci:
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# The RTL describes revision A1, whose function runs take coverage and
+# mutants; the base's function (IZOLA_REV_BASE) runs its bench beside it.
 ci-function:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(NUM_THREADS)
+	@mkdir -p build/ci
+	status=0; \
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench --out build/ci/function_base -j 4 > build/ci/function_base.log 2>&1 & base=$$!; \
+	signoff run signoff/$(BLOCK)_a1.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(NUM_THREADS) || status=1; \
+	wait $$base || status=1; \
+	cat build/ci/function_base.log; \
+	exit $$status
 
 ci-model:
 	python3 model/check_model.py

@@ -1,9 +1,9 @@
 Izola-RMS integration notes
 ===========================
 
-``izola_rms`` is delivered to the owner of the logic die as a hard macro in two revisions. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan. The ECO revision moves the same outputs to the east edge for the next stepping, in which the packer moves east, and meets the tighter pixel budgets of that floorplan. Both revisions have the same cell name, ports, function, outline, power grid, clock tree and scan chains, so either one fits the same place in the die.
+``izola_rms`` is delivered to the owner of the logic die as a hard macro. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan. Revision A1 is the base revision with a functional change made in metal only (``ERRORS.SOF_DISABLED`` and ``INFO.METAL_REV``, see Revision A1 below). The ECO revision, made from A1, moves the same outputs to the east edge for the next stepping, in which the packer moves east, and meets the tighter pixel budgets of that floorplan. All three have the same cell name, ports, outline, power grid, clock tree and scan chains, so each fits the same place in the die.
 
-The current floorplan of the packer selects the base revision, and the die is built with the views of the base revision. When the top-level owner approves the floorplan of the next stepping, all views of the base revision are replaced by those of the ECO revision, which have the same file names (see Views). At the boundary only the output pins and the pixel budgets change.
+From release 1.4 on, the current floorplan of the packer selects revision A1, and the die is built with the views of A1. Until A1 is signed off, release 1.3 and its base revision stand. When the top-level owner approves the floorplan of the next stepping, all views of A1 are replaced by those of the ECO revision, which have the same file names (see Views). At the boundary only the output pins and the pixel budgets change. The base revision stays buildable at its release, and its base layers are those of A1.
 
 Pins
 ----
@@ -84,7 +84,18 @@ chain  ports                             clock        scan flops
 7      ``scan_in[7]`` to ``scan_out[7]`` ``cfg_clk``  186
 ====== ================================= ============ ==========
 
-The chains hold all 4,778 functional flops and are the same in both revisions. The spare flops, one in each spare-cell cluster, stand in no chain, because their clock, scan and reset pins are tied low (specification, Spare cells). The flow writes the chain and position of every flop to ``scan_chains.txt`` in the build folder of the base revision.
+The chains hold all 4,778 functional flops and are the same in both revisions. The spare flops, one in each spare-cell cluster, stand in no chain, because their clock, scan and reset pins are tied low (specification, Spare cells). In A1 three of them are clocked and reset as registers, but their scan pins stay tied, so they stand in no chain either. The flow writes the chain and position of every flop to ``scan_chains.txt`` in the build folder of the base revision.
+
+Revision A1
+-----------
+
+A1 changes only wiring on the base revision's layers. Every cell, filler and diode, the spare cells among them, stays where the base put it, and the new logic is built from 13 spare cells of three clusters (``flow/izola_rms/a1_patch.txt``). A1 is not yet signed off (``runs/23_a1_patch.rst``), and the points below are what its sign-off must show. For the top:
+
+- The LEF abstract is equal to the base's (``make check-lef-a1`` compares the two files; not yet run), so the block's place, pins, blockages and supply stripes are unchanged.
+- The gate netlist changes. The used spares join the logic, and three spare flops become registers (``error_event_q[5]``, ``error_hold_q[5]`` and ``errors_q[5]``). The top must take A1's netlist and timing views in place of the base's, under the same file names in ``build/izola_rms_a1/views/``.
+- The masks of Metal1 to Metal3, Via1 and Via2 change, and every layer from Via3 up is that of the base (``scripts/mask_compare.py`` on the two GDS writes ``build/izola_rms_a1/reports/masks.txt``). In the best patch run so far one neighbouring net still lost a Via3.
+- The clock insertion delay and skew are those of the base at the slow and fast corners to the picosecond in the patch runs so far (flow extraction), and the port budgets are unchanged.
+- The three new flops stay out of the scan chains, so the chains, ``scan_chains.txt`` and the scan test of the top are those of the base.
 
 Left to the top
 ---------------
@@ -114,7 +125,7 @@ The top also builds the TopMetal2 grid over the block and joins it to the TopMet
 Views
 -----
 
-``make views`` builds the views of both revisions, ``make views-base`` those of the base revision and ``make views-eco`` those of the ECO revision. Each set is written from the routed database of its revision (``final.odb`` and ``final.gds``) into a ``views`` folder beside it, and is rebuilt when the content of the database, the constraints or the view scripts changes. A view that cannot be built or fails its check stops the target. No view is committed.
+``make views`` builds the views of every revision, ``make views-base`` those of the base revision, ``make views-a1`` those of A1 and ``make views-eco`` those of the ECO revision. Each set is written from the routed database of its revision (``final.odb`` and ``final.gds``) into a ``views`` folder beside it, and is rebuilt when the content of the database, the constraints or the view scripts changes. A view that cannot be built or fails its check stops the target. No view is committed.
 
 ============================================ ======================================================= ==================
 view                                         base revision, in ``build/izola_rms/views/``            target
@@ -130,7 +141,7 @@ constraints, functional mode                 ``izola_rms.func.sdc``             
 constraints, scan shift                      ``izola_rms.shift.sdc``                                 ``views-base``
 ============================================ ======================================================= ==================
 
-The ECO revision has the same views under the same names in ``build/izola_rms_eco/views/``, built by ``views-eco``, except that its functional constraints are ``izola_rms.func_eco.sdc``.
+A1 has the same views under the same names in ``build/izola_rms_a1/views/``, built by ``views-a1``. The ECO revision has them in ``build/izola_rms_eco/views/``, built by ``views-eco``, except that its functional constraints are ``izola_rms.func_eco.sdc``.
 
 The corners are the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners of the kit, with the SRAM views at 125 C, 25 C and -55 C. The parasitics of each corner are those that sign-off times there. One extraction with the platform's OpenRCX rules, which describe the nominal corner, gives every cut layer the resistance of the technology LEF (20 ohms a cut from Via1 to Via4). The slow SPEF then scales every capacitance by 1.12 (maximum RC) and the fast SPEF by 0.88 (minimum RC), and resistance is not scaled. The flow uses the same extraction for its final timing and the same scales in its estimates before routing (``flow/lib/rc.tcl``).
 

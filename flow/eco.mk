@@ -1,24 +1,24 @@
 # ECO revision: the output bus on the east edge
-# It is made from a copy of the base revision's routed database in a folder
-# of its own, so the base revision stays as it was signed off.
+# It is made from a copy of revision A1's routed database (flow/a1.mk) in a
+# folder of its own, so A1 and the base stay as they were signed off.
 ECO_DIR := build/$(BLOCK)_eco
 ECO_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco
 ECO_CHECKS ?= check-clock-frozen-eco check-clock-eco check-scan-eco check-reset-eco
 ECO_INPUTS = $(ECO_DIR)/base.odb $(ECO_DIR)/base.slow.spef $(ECO_DIR)/base.fast.spef $(FLOW_COMMON) $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/stages/eco_edit.tcl \
-  $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(CONSTRAINTS) constraints/$(BLOCK).func_eco.sdc
+  $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(FLOW_DIR)/lib/revision.tcl $(CONSTRAINTS) constraints/$(BLOCK).func_eco.sdc
 
 .PHONY: eco signoff-eco $(ECO_CHECKS)
 
-eco: $(ECO_DIR)/final.gds
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/headline.rpt
 
-$(ECO_DIR)/base.odb: $(BUILD_DIR)/final.odb
+$(ECO_DIR)/base.odb: $(A1_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
 	cp $< $@
 
-# the base's extraction at each corner, written by its final stage with the database
-$(ECO_DIR)/base.%.spef: $(BUILD_DIR)/final.odb
+# A1's extraction at each corner, written by its stage with the database
+$(ECO_DIR)/base.%.spef: $(A1_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
-	cp $(BUILD_DIR)/final.$*.spef $@
+	cp $(A1_DIR)/final.$*.spef $@
 
 $(ECO_DIR)/stamps/final.in: $(ECO_DIR)/base.odb $(ECO_DIR)/base.slow.spef $(ECO_DIR)/base.fast.spef FORCE
 	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs

@@ -1,10 +1,13 @@
 # hand-off views
-# The same rules serve both revisions, each into the views folder of its own
-# build folder: views-base from $(VIEWS_BASE_DIR), views-eco from
-# $(VIEWS_ECO_DIR). The first mode of each list gives the timing models.
+# The same rules serve every revision, each into the views folder of its own
+# build folder: views-base from $(VIEWS_BASE_DIR), views-a1 from
+# $(VIEWS_A1_DIR), views-eco from $(VIEWS_ECO_DIR). The first mode of each
+# list gives the timing models.
 VIEWS_BASE_DIR ?= $(BUILD_DIR)
+VIEWS_A1_DIR ?= $(or $(A1_DIR),build/$(BLOCK)_a1)
 VIEWS_ECO_DIR ?= $(or $(ECO_DIR),build/$(BLOCK)_eco)
 VIEWS_BASE_MODES ?= func shift
+VIEWS_A1_MODES ?= func shift
 VIEWS_ECO_MODES ?= func_eco shift
 
 # Parasitics are extracted as in the final stage, with the RC that sign-off
@@ -13,9 +16,9 @@ VIEWS_ECO_MODES ?= func_eco shift
 VIEW_CORNERS := slow typ fast
 VIEW_RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: views views-base views-eco views-check-bad
+.PHONY: views views-base views-a1 views-eco views-check-bad
 
-views: views-base views-eco
+views: views-base views-a1 views-eco
 
 define view_hash
 	@mkdir -p $(dir $@)
@@ -109,6 +112,7 @@ $(2)/views/$(BLOCK).$(3).sdc: $(2)/views/work/stamps/sdc.$(3).in $(2)/views/$(BL
 endef
 
 $(eval $(call view_rules,base,$(VIEWS_BASE_DIR),$(VIEWS_BASE_MODES)))
+$(eval $(call view_rules,a1,$(VIEWS_A1_DIR),$(VIEWS_A1_MODES)))
 $(eval $(call view_rules,eco,$(VIEWS_ECO_DIR),$(VIEWS_ECO_MODES)))
 
 # Each view check must fail on a bad input: the mode's own SDC, which

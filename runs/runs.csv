@@ -38,3 +38,10 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 22_trunk_space.rst (P5d),"stage 13_trunk_space (6a9daa0): 1 net within the trunk spacing routed again in its own session; routing, lvs, antenna pass",sign-off (routing lvs antenna),22792,,,0.429,0.000,0.032,0,0,4536.96 x 910.98,
 22_trunk_space.rst (clean run),"clean make signoff --record of 66d400d (flow of 6a9daa0): SIGNOFF PASS izola_rms (29) and izola_rms_eco (30), own checks all pass; strict antenna 182.04 on both; correlation 0 rows over 20 ps",sign-off,22792,32669,0.623,0.429,0.000,0.032,0,0,4536.96 x 910.98,55.9
 22_trunk_space.rst (release),"--release at 8843191 in the same build: SIGNOFF PASS izola_rms (30) and izola_rms_eco (31), record passed; own checks all pass",sign-off,22792,32669,0.623,0.429,0.000,0.032,0,0,4536.96 x 910.98,55.9
+23_a1_patch.rst (base digest),"fresh clone of bf7d0a9 built from empty to final (135 min): synthesized netlist, final netlist and 164165 instances equal to release 1.3's build; stage databases 2_scan to 11_route byte-identical",final,22792,32669,0.623,0.404,0.000,0.032,0,,4536.96 x 910.98,55.9
+23_a1_patch.rst (A-F),"A1 patch stage trials: dont_touch spares, DRT-0155 on a narrow layer range, unrouted new nets and gained pins, GRT crash on old wires, held wires lost at end_incremental",A1 patch (stopped),22678,,,,,,,,4536.96 x 910.98,
+23_a1_patch.rst (G-I),"held nets and branch nets; Metal4/Metal5 jogs; guides above Metal3 removed (DRT-0218), then lowered to Metal3: no base net changed from Via3 up, a gated clock leaf net moved",A1 patch (stopped),22678,,,,,,,,4536.96 x 910.98,
+23_a1_patch.rst (J),"clock nets near the patch held: stage passes; sign-off fails routing (13 repeated Via1 cuts, 2 shorts), parasitics (_08105_), electrical (slew 3.157 ns), power/ir (wrong event polarity in the patch list)",A1 sign-off (fail),22678,32669,0.623,,0.000,0.032,,,4536.96 x 910.98,
+23_a1_patch.rst (K),"anchor keep-out cut to Metal1: 45 violations from the eighth pass on",A1 route (stopped),22678,,,,,,,45,4536.96 x 910.98,
+23_a1_patch.rst (L),"keep-out of the anchor pin's shapes, corrected patch list: 0 violations; sign-off fails routing (12 repeated cuts, 4 shorts), parasitics, frozen (net13441 Via3), equiv (new registers unmatched by name); rtl, electrical, slack, power, ir pass",A1 sign-off (fail),22678,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
+23_a1_patch.rst (M),"as L with merge_branch: no repeated cut; parasitics and electrical pass, frozen fails on net13441 (Via3)",A1 sign-off (fail),22678,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,

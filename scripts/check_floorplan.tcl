@@ -321,9 +321,24 @@ proc on_own_tie {iterm cluster} {
   }
   expr {[llength $drivers] == 1 && [regexp "^${cluster}_tie_\\d+\$" [lindex $drivers 0]]}
 }
+# used spares
+# A metal revision names the spares it uses in its patch list. A used flop
+# stays out of the chains, so its scan pins stay tied, and its clock pin
+# must be on a clock net of the tree; a spare that the list does not name
+# must still be free.
+set used {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  set channel [open $::env(CHECK_USED_SPARES)]
+  foreach line [split [read $channel] \n] {
+    set name [lindex [string trim [regsub {#.*$} $line {}]] 0]
+    if {[string match spare_* $name]} { dict set used $name 1 }
+  }
+  close $channel
+}
 set flops 0
 set scan_faults {}
 set clock_faults {}
+set used_faults {}
 set free 0
 set input_faults {}
 foreach spare $spares {
@@ -336,13 +351,19 @@ foreach spare $spares {
       set iterm [$inst findITerm $pin]
       if {$iterm ne "NULL" && ![on_own_tie $iterm $cluster]} { lappend scan_faults $name/$pin }
     }
-    if {![on_own_tie [$inst findITerm CLK] $cluster]} { lappend clock_faults $name/CLK }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[dict exists $used $name]} {
+      if {$clock_net eq "NULL" || [$clock_net getSigType] ne "CLOCK"} { lappend clock_faults "$name/CLK off the clock tree" }
+    } elseif {![on_own_tie [$inst findITerm CLK] $cluster]} {
+      lappend clock_faults $name/CLK
+    }
   }
   set open 1
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} { set open 0 }
   }
+  if {[dict exists $used $name] == $open} { lappend used_faults "$name [expr {$open ? {named in the patch list but free} : {used but not named in the patch list}}]" }
   if {!$open} continue
   incr free
   foreach iterm [$inst getITerms] {
@@ -353,9 +374,11 @@ if {[llength $spares]} {
   rule [expr {![llength $scan_faults]}] \
     "$flops spare flops with scan input and enable on their own tie nets[expr {[llength $scan_faults] ? ", not: [join [lrange $scan_faults 0 9] {, }]" : ""}]"
   rule [expr {![llength $clock_faults]}] \
-    "$flops spare flops with the clock pin on their own tie net[expr {[llength $clock_faults] ? ", not: [join [lrange $clock_faults 0 9] {, }]" : ""}]"
+    "$flops spare flops with the clock pin on their own tie net, or on the tree where the patch list uses them[expr {[llength $clock_faults] ? ", not: [join [lrange $clock_faults 0 9] {, }]" : ""}]"
   rule [expr {![llength $input_faults]}] \
     "$free free spares with every input on their own tie nets[expr {[llength $input_faults] ? ", not: [join [lrange $input_faults 0 9] {, }]" : ""}]"
+  rule [expr {![llength $used_faults]}] \
+    "[dict size $used] spares used as the patch list names them[expr {[llength $used_faults] ? ", not: [join [lrange $used_faults 0 9] {, }]" : ""}]"
 }
 
 # scan chains

@@ -1,13 +1,13 @@
 include = "signoff/izola_rms.limits.toml"
-design = "design.json"
+design = "design_a1.json"
 related_clocks = [["pix_clk", "cfg_clk"]]
 
 [vars]
-base = "build/izola_rms"
+base = "build/izola_rms_a1"
 eco = "build/izola_rms_eco"
 
-# The frozen netlist is the base revision's final one, so equivalence is
-# proved against it.
+# The ECO revision is made from revision A1's routed database, and the
+# frozen netlist is A1's final one, so equivalence is proved against it.
 [files]
 synth = "$base/final.v"
 odb = "$eco/final.odb"
@@ -29,10 +29,10 @@ keep = [
   "ports",       # the packer and the sequencer see the same ports, only the output pins move
   "outline",     # die and core stay as the floorplan of the stepping fixed them
 ]
-reason = "the ECO moves the output pins and buffers their wires on the routed base revision: the clock tree stays as signed off so that the top's balance holds, the logic and ports stay so that the base revision's verification and the top's netlist still apply, and the outline stays because the top has placed the block"
+reason = "the ECO moves the output pins and buffers their wires on the routed revision A1: the clock tree stays as signed off so that the top's balance holds, the logic and ports stay so that A1's verification and the top's netlist still apply, and the outline stays because the top has placed the block"
 
 # Disturbed cells are those added, resized, moved or removed, at most 3% of
-# the base revision's standard cells. These counts leave out fillers and
+# A1's standard cells. These counts leave out fillers and
 # removed antenna diodes, so the ECO script's own count, which takes in the
 # diodes, is the larger one.
 [[goal]]
@@ -86,7 +86,7 @@ reason = "asynchronous resets from the top, asserted and released through the tw
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
-reason = "scan chains are stitched by the flow after placement of the base revision"
+reason = "scan chains are stitched by the flow after placement of the base revision, which A1 keeps"
 
 [power]
 workload = "test=workload"

@@ -1,25 +1,9 @@
 source $::env(FLOW_DIR)/lib/flow.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
+source $::env(FLOW_DIR)/lib/revision.tcl
 
-read_db $build_dir/base.odb
+load_start eco constraints/$design.func_eco.sdc
 set block [ord::get_db_block]
-read_libraries {slow fast}
-source $platform_dir/setRC.tcl
-rc_estimates {slow fast}
-source $::env(BLOCK_DIR)/route.tcl
-
-# base clock
-# The base's own extraction is read, so that the ECO's clock arrivals can be
-# set beside figures of the same kind. Extracting here would rewrite the
-# routed wires, which the detailed router then rejects (DRT-1010).
-rc_read $build_dir/base {slow fast}
-
-# The ECO repairs nothing, so scan is held as sign-off holds it.
-set ::clock_tree_built 1
-read_constraints constraints/$design.func_eco.sdc 0
-report_stage eco.base
-report_stage eco.base.fast fast
-report_clock_sinks eco.base
 
 # Every clock net's wire is recorded entry by entry, to show afterwards
 # which of them the router took up.
@@ -146,59 +130,4 @@ dict for {name entries} $final_wires {
 puts "eco: clock nets [dict size $base_wires], wires changed [llength $changed]"
 if {[llength $changed]} { error "eco: clock wires changed: [join [lrange $changed 0 4] {, }]" }
 
-set arrivals {}
-foreach stage {eco.base eco.final} {
-  set file [open $report_dir/$stage.arrivals.txt]
-  foreach line [split [string trim [read $file]] \n] {
-    lassign $line pin clock corner time
-    dict set arrivals $stage "$pin $clock $corner" $time
-  }
-  close $file
-}
-set faults {}
-set lines {}
-foreach corner {slow fast} {
-  set figures {}
-  foreach stage {eco.base eco.final} {
-    set times {}
-    dict for {key time} [dict get $arrivals $stage] {
-      if {[lindex $key 2] eq $corner} { lappend times $time }
-    }
-    if {![llength $times]} { error "eco: no $corner clock arrivals in $stage" }
-    set latest [tcl::mathfunc::max {*}$times]
-    lappend figures $latest [expr {$latest - [tcl::mathfunc::min {*}$times]}]
-  }
-  lassign $figures base_insertion base_skew insertion skew
-  set shift 0.0
-  set sink none
-  dict for {key time} [dict get $arrivals eco.base] {
-    if {[lindex $key 2] ne $corner} continue
-    if {![dict exists $arrivals eco.final $key]} { error "eco: sink $key has no arrival after the ECO" }
-    set change [expr {[dict get $arrivals eco.final $key] - $time}]
-    if {abs($change) > abs($shift)} {
-      set shift $change
-      set sink [lindex $key 0]
-    }
-  }
-  set line [format "eco: clock %s, insertion %.3f ns (base %.3f), skew %.3f ns (base %.3f), largest sink shift %+.4f ns (%s)" \
-    $corner $insertion $base_insertion $skew $base_skew $shift $sink]
-  puts $line
-  lappend lines $line
-  if {abs($insertion - $base_insertion) > 0.010 || abs($skew - $base_skew) > 0.010} {
-    lappend faults [format "%s insertion %+.1f ps, skew %+.1f ps" $corner \
-      [expr {1000 * ($insertion - $base_insertion)}] [expr {1000 * ($skew - $base_skew)}]]
-  }
-}
-
-# The verdict goes to a file of its own, which the ECO's own checks read
-# (make check-clock-frozen-eco), so that a miss stops the sign-off verdict
-# but not the views and the command's other checks.
-if {[llength $faults]} {
-  lappend lines "FAIL eco_clock: insertion or skew moved more than 10 ps from the base: [join $faults {; }]"
-} else {
-  lappend lines "PASS eco_clock: insertion and skew within 10 ps of the base at both corners"
-}
-puts [lindex $lines end]
-set channel [open $report_dir/eco.clock_check.txt w]
-puts $channel [join $lines \n]
-close $channel
+compare_clock eco eco.base eco.final

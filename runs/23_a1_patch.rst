@@ -1,0 +1,184 @@
+Revision A1: the metal patch on the base's spares
+=================================================
+
+Revision A1 adds ``ERRORS.SOF_DISABLED`` and ``INFO.METAL_REV`` to the
+base revision in metal only. The RTL describes A1, and ``design.json``
+defines ``IZOLA_REV_BASE``, which selects the released function for the
+base. The patch is the hand-written list ``flow/izola_rms/a1_patch.txt``,
+made on a copy of the base's routed database by ``flow/stages/a1.tcl``.
+This record covers the base's reproduction, the probes that shaped the
+stage, and what is still open. All runs were made in this session on
+release 1.3's clean build (``/var/cache`` copies, outside the checkout).
+
+Base layers from the new sources
+--------------------------------
+
+The base synthesized with ``IZOLA_REV_BASE`` gives a ``synth.v`` that is
+byte-identical to release 1.3's. A fresh clone of ``bf7d0a9``, built from
+an empty folder with ``make final NUM_THREADS=8`` and then ``make
+check-base-digest`` (135 minutes, sharing the machine), gave::
+
+    PASS base_digest: synthesized netlist, final netlist and 164165 instances' cells and places equal to runs/base_digest_8843191.txt
+
+Every stage database from ``2_scan.odb`` to ``11_route.odb`` and the routed
+DEF of that build were also compared byte for byte with release 1.3's build
+and found equal. ``runs/base_digest_8843191.txt`` holds the digest of
+release 1.3's clean build and the command that wrote it;
+``tests/cases/base_digest_bad/`` holds a digest that the comparison must
+reject (``make check-base-digest-bad``, in CI).
+
+The patch
+---------
+
+The reference is the A1 RTL synthesized alone (``build/izola_rms_a1/synth.v``,
+22,678 cells). The changed registers are ``u_frame_ctrl.error_event_q[5]``,
+``u_frame_ctrl.error_hold_q[5]`` and ``u_regs.errors_q[5]``, all new, and
+``s_axi_rdata[4]`` and ``[5]``, whose next-state cones gain the ``INFO``
+and ``ERRORS`` read terms. Their cones were read in the base's final
+netlist, and the nets that the patch joins were found there by random
+simulation of that netlist (a throw-away script, not committed): the frame
+marker ``_13291_``, the offset decodes ``_08006_`` (0x08) and ``_08323_``
+(0x28, inverted), the ``ERRORS`` write strobe ``_08007_`` (inverted) and the
+inverted write data bit ``_08105_``. The same simulation, run on the base
+netlist with the patch applied against the A1 netlist (register values
+shared by name, 1,024 random states), found every register's next state
+equal but ``error_event_q[5]`` in four states in which no state bit of the
+frame controller is set. The patch decodes "not active" from the active
+state bit alone, as the base's own frame start does; the A1 netlist ORs the
+three other one-hot bits, and the two differ only in that unreachable
+state. Sign-off's ``equiv`` has not yet run to its end on a patched layout
+(below).
+
+13 spares of three clusters are used: in ``spare_07`` a NAND2, a NOR2, a
+MUX2 and the flop for ``error_event_q[5]``; in ``spare_08`` the flop for
+``error_hold_q[5]`` and a NOR2; in ``spare_06`` the flop for
+``errors_q[5]``, an OAI21, a NAND2, both inverters, an AOI21 and a MUX2.
+The flops stay out of the scan chains: their scan input and enable stay on
+their cluster's tie net.
+
+Routing the patch in metal only
+-------------------------------
+
+Each probe ran the stage on a copy of the base's final database with six
+threads. The stage records every net's wire before the patch and compares
+after routing.
+
+- A, patch before ``global_route -start_incremental``: ``ODB-0370``: spares are ``dont_touch``; then a wrong pin name.
+- B, signal layers set to Metal2-Metal3 for the whole run: ``DRT-0155``: old guides on Metal4 outside the range.
+- C, range set back before detailed routing: only the 10 nets that lost a pin were routed; the 11 new nets and the pins that base nets gained were left unrouted; two rerouted nets took Via3 and Metal4 on their old guides.
+- D, patch inside the incremental window, range Metal2-Metal3: ``GRT`` crash in ``removeWireUsage`` on old wires above Metal3.
+- E, branch nets, pins moved after the window opened: ``ODB-0370`` on the branch's spare pin.
+- F, as E: crash: the global router destroys the wires of changed nets at ``-end_incremental``, so the held wires were gone.
+- G, held nets set up before the window, Metal4 and Metal5 at 1.0 layer adjustment: routed, 0 violations, but four nets with a few Via3 to Metal5 jogs: the router leaves its guides for the layer above.
+- H, guides above Metal3 removed, range Metal2-Metal3 for the router: ``DRT-0218``: guides cut off from their nets.
+- I, guides above Metal3 moved to Metal3 while routing: no base net changed from Via3 up; a gated clock leaf net beside a new route was moved (stage error).
+- J, clock nets within 60 um of the patch held whole: stage passes: 0 violations, 0 base nets changed from Via3 up, clock insertion and skew as the base's.
+
+Run J was judged by ``signoff run signoff/izola_rms_a1.toml --only
+logic,timing,layout,decks``. ``frozen`` passed (base layers, ports, pins,
+outline, the clock tree with its three listed sinks, and every layer from
+Via3 up), as did ``slack``, ``clocks``, ``placement``, ``antenna``,
+``grid`` and ``structure``. It failed:
+
+- ``routing``: 13 ``Cut_Short`` on Via1 and one on Via2, where a branch ended
+  with a via identical to its net's own via at the anchor pin, two Metal2
+  spaces, and two shorts (``a1_error_flag_n`` with the Metal2 of a clock
+  branch net whose shapes below Metal3 the held-net obstructions leave out,
+  and a reset branch with ``status_active`` over shapes left out at an
+  anchor).
+- ``parasitics``: ``_08105_`` only partly extracted. Its branch ran over the
+  net's own shapes left out at the anchor, and the extraction joined the
+  anchor pin to a dead end.
+- ``electrical``: slew 3.157 ns at ``spare_06_mux2_0/A1`` (at most 2.507 at
+  the slow corner), where the patch took ``_08405_``, the output of an
+  ``a22oi_1``, 220 um to ``spare_06``.
+- ``power`` and ``ir``: the workload failed on the final netlist,
+  ``ERRORS`` reading ``0x20`` after it. The first patch list decoded the
+  event with an OAI21 that gave the frame marker the wrong polarity; the
+  random simulation above then showed it.
+
+The patch list was then changed: the event is a NAND2, a NOR2 and a MUX2 in
+``spare_07``, and the ``INFO`` term is ORed into C1 of ``_29274_`` from
+``_08402_``, an ``o21ai_1`` next to ``_29274_``, with the MUX2 and an
+inverter of ``spare_06`` (``_08406_``, nearer the read multiplexer, carries
+seven shapes above Metal3 and cannot be routed again in metal only). The
+same random simulation then found every next state equal but the
+unreachable case above.
+
+- K, anchors' keep-out cut to the net's Metal1 shapes on the anchor pin, the held clock nets' shapes below Metal3 added near the patch: 45 violations from the eighth pass on: every branch's pin access shorted with its own net's via, now obstructed.
+- L, keep-out of all the net's shapes on the anchor pin, the clock nets' shapes at their own pins left out of the added ones: 0 violations; 11 branches end on their net's own Via1 (a second cut at the same place); 47 base nets' wires changed, one of them (``net13441``) from Via3 up.
+- M, as L, each branch's paths copied into its net but for those the net already has (``merge_branch``): 0 violations, the same routes as L; no cut repeated.
+
+The wire that the detailed router writes is a set of single segments and
+single vias, each a path of its own, and the extraction joins them where
+their ends meet. ``merge_branch`` copies a branch's paths into its net with
+the wire encoder and leaves out any path that the net already has. The
+decoder gives no offsets for a rectangle (a patch), so those are read from
+the wire's own data (opcode 14 and three operands). On L's database, before
+the merge, this was tried offline: all 14 merged nets came out of the
+extraction with every pin in one connected network.
+
+Sign-off on L and M (``signoff run signoff/izola_rms_a1.toml --only ...``,
+each in an out folder of its own; M by ``-D a1=`` on the probe's folder):
+
+- ``electrical``: L pass; M pass.
+- ``parasitics``: L fail: ``_08105_`` and ``_13291_`` partly extracted; M pass.
+- ``frozen``: L fail: ``net13441`` lost a Via3 at 642.72, 370.02 um; M fail: the same.
+- ``routing``: L fail: 12 repeated Via1 cuts, 1 Via1 and 2 Metal2 spacings, 4 shorts (below); M fail: no repeated cut; the same spacings and shorts.
+- ``slack``: L pass (42 items); M not run.
+- ``rtl``: L pass (6 items); M not run (same netlist as L).
+- ``equiv``: L fail: ``s_axi_rdata[5]``, with the three new registers unmatched by name; M not run (same netlist as L).
+- ``power``, ``ir``: L pass; M not run.
+
+L's shorts show the next fault of the method. The shapes of a held net
+that are left out at its anchor are hidden from every net, not only from
+the branch, so the router moved neighbours through them: ``state_q[3]``
+over ``_13291_`` on Metal3, and ``row0_cached_q`` and ``net13036`` over
+clock nets' Metal2 at their own pins. ``net13441`` is such a neighbour,
+moved by the router between Metal2 and Metal3 with the range held there, so
+it lost its Via3. ``equiv`` matches registers by name, and the patch named
+the new flops' outputs ``a1_*``, so the three registers of the A1 netlist
+and the three spare flops stood unmatched and the read bit that depends on
+them differed.
+
+Own checks of A1 on bad inputs
+------------------------------
+
+The floorplan check with the used-spare rule (``make check-floorplan-a1``)
+was run on run J's database with the changed patch list, whose spares it no
+longer matched, and failed as it should::
+
+    FAIL: 13 spares used as the patch list names them, not: spare_07_mux2_0 named in the patch list but free, spare_07_oai21_0 used but not named in the patch list, ...
+
+On release 1.3's base database, without the list, it passed as before.
+``scripts/mask_compare.py`` was run on release 1.3's base and ECO GDS and
+named every layer that the ECO changes (Metal1 to Metal5, Via1 to Via4, the
+pins, and the library cells added and moved), TopVia1 and TopMetal1
+unchanged, in 4 minutes 46 seconds.
+
+Open
+----
+
+``izola_rms_a1`` is not signed off. What stands:
+
+- Held nets must stay visible to every net but their own branch: a held
+  net's anchor shapes could route as part of its branch net, or the anchor
+  could be a pin with room for a second via.
+- Neighbours that carry Via3 or above near the patch must be held, so that
+  the router cannot move them within the Metal2 to Metal3 range.
+- The new flops' output nets must take the A1 netlist's register names
+  (``u_frame_ctrl.error_event_q[5]``, ``u_frame_ctrl.error_hold_q[5]``,
+  ``u_regs.errors_q[5]``), so that ``equiv`` matches them.
+- The ECO revision has not been made again from A1, and A1's views, own
+  checks, mask comparison and the clean run are still to come. The first
+  ECO made from run J's database stopped at its own clock check (``eco:
+  clock wires changed``), as its router mended J's routing faults across
+  several configuration clock leaf nets.
+
+Figures of M, from the stage's log (flow extraction, not sign-off): patch
+paths at slow +5.809 ns setup and +0.699 ns hold, at fast +7.329 ns setup
+and +0.248 ns hold; clock insertion and skew equal to the base's at both
+corners to the picosecond, the largest sink shift +16.7 ps at slow and
++6.1 ps at fast (``u_frame_ctrl.row_open_q``, the anchor of the pixel
+flop's clock branch); 27 new wires, the longest the reset branch of
+``net13036`` at 1,079 um on Metal2 and Metal3.

@@ -2,7 +2,9 @@
 
 Izola-RMS is the front end of the logic die of a stacked 108 MP image sensor with a 3x3 nona colour filter array. It corrects the crosstalk of every raw pixel with per-zone, per-position gains, and then either bins each 3x3 cell to one pixel or remosaics the frame to a full-resolution Bayer pattern, at three pixels per cycle. It is one flat IHP SG13G2 block, `izola_rms`, clocked at 118 MHz, with ten 512x64 line banks, two 256x32 gain macros and an AXI4-Lite configuration port. The die carries two instances, each handling one half-row of up to 6,144 pixels.
 
-The block comes in two revisions with the same ports, function, outline, clock tree and scan chains. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan, which selects it. The ECO revision, made by a script from the routed base, moves the outputs to the east edge for the next stepping and meets its tighter pixel budgets (4.4 ns input, 4.6 ns output).
+The block comes in two released revisions with the same ports, function, outline, clock tree and scan chains. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan, which selects it. The ECO revision, made by a script from the routed base, moves the outputs to the east edge for the next stepping and meets its tighter pixel budgets (4.4 ns input, 4.6 ns output).
+
+A third revision is in work for release 1.4: revision A1, the base with a functional change made in metal only on its spare cells (``ERRORS.SOF_DISABLED`` and ``INFO.METAL_REV``), from which the ECO revision is to be made again. Its RTL, bench and documents have landed, but its layout is not yet signed off (below).
 
 <img src="doc/layout.png" alt="layout of the base revision" width="100%">
 
@@ -11,6 +13,18 @@ The block comes in two revisions with the same ports, function, outline, clock t
 The pictures are the GDS of the signed-off revisions (base above, ECO below), drawn by `flow/stages/picture.py`. The global-route congestion map of the base is `doc/congestion.png`.
 
 ## Status
+
+Release 1.3 (`8843191`) is the latest signed-off release, and the figures below are its own. Release 1.4 is open, and the state of its work at the current commit is given first.
+
+### Release 1.4 in work: revision A1
+
+The RTL now describes revision A1. `design.json` defines `IZOLA_REV_BASE`, which selects the function that the base revision was released with, and `design_a1.json` builds A1. What stands, with its runs (`runs/23_a1_patch.rst`):
+
+- The base's layers still build exactly as release 1.3 built them. A fresh clone of `bf7d0a9`, built from an empty folder, gave `PASS base_digest` against `runs/base_digest_8843191.txt` (synthesized netlist, final netlist, and all 164,165 instances' cells and places), and every stage database from `2_scan.odb` to `11_route.odb` was byte-identical to release 1.3's. `make signoff` runs `check-base-digest` with the other own checks.
+- Function, on both configurations (`signoff run ... --only lock,design,bench,coverage,mutants`, this session): bench 16 of 16, coverage 99.7% of lines and branches, mutants 27 of 30 and 20 of 20 in control. The bench reads `INFO.METAL_REV` and expects the base's behaviour where it reads 0.
+- The metal patch (`flow/izola_rms/a1_patch.txt`, 13 spares of three clusters, three of them flops kept out of the scan chains) is made by `flow/stages/a1.tcl` on a copy of the base's routed database. Its best run so far (M in `runs/23`) routes with no violation, keeps every cell, filler and diode in place, changes no clock wire but the three new leaf branches, keeps clock insertion and skew equal to the base's to the picosecond, and passes sign-off's `parasitics` and `electrical`. It is **not signed off**: `frozen` fails on one neighbour net that the router moved off its Via3, run L showed shorts where the router moved neighbours through shapes held back at the branch anchors, and `equiv` fails until the new flops' output nets take the A1 registers' names. The ECO revision has not been made again from A1, and A1's views, mask comparison and clean run are still to come.
+
+### Release 1.3
 
 Release 1.3 is commit `8843191`. Both its revisions are **signed off**: one clean `make signoff SIGNOFF_FLAGS=--record` of `66d400d` (fresh clone, empty build folder; `8843191` adds only that run's records) gave `SIGNOFF PASS izola_rms: 29 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, and `make signoff SIGNOFF_FLAGS=--release` of `8843191` in the same build, with no stage rebuilt, gave the verdicts below; every own check passed in both runs (`runs/22_trunk_space.rst`). Nothing is open in `signoff/pending`. Each release is named by its commit, and earlier releases stay at theirs.
 
@@ -59,7 +73,12 @@ Figures come from the clean run of `66d400d` (`runs/22_trunk_space.rst`), whose 
 
 CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `66d400d` (6 passed, 0 failed, 22 minutes while the clean run shared the machine; 14 minutes alone at `d497418`). The commits after it change records and documents only.
 
-Weaknesses that stand:
+Weaknesses that stand (release 1.3, and the work on release 1.4):
+
+- Revision A1 is not signed off, for the reasons above; the patch list was checked only by random simulation of the patched base netlist against the A1 netlist (1,024 states, not committed) and by sign-off's `rtl` on run L, whose `equiv` did not match the new registers.
+- The A1 patch decodes "not active" from the frame controller's active state bit alone, as the base's frame start does. The A1 netlist ORs the three other one-hot bits; the two differ only in the unreachable state with no state bit set.
+- The three flops of A1 are outside the scan chains, which leaves about 40 stuck-at faults of the patch unobserved by scan (specification, Revision A1 in metal); no fault simulation was run.
+- `flow/stages/a1.tcl` keeps its own copy of the wire-to-shape walk of `flow/lib/reroute.tcl`, since that file is an input of the base's stages, which must stay as release 1.3 built them.
 
 - In the post-route stage the router moved one trunk balance net (`clock_balance_net_21115728`) while the clock nets' rules were off; it keeps the router's wire at the default width, which the final extraction and sign-off time (`runs/21`).
 - The post-route stage's diode does not always lower a gate's layer-by-layer reading: in the probe P4 one gate read 193.66 before its diode and 194.07 after (`runs/20`). Where the router joins such a diode was not traced.
@@ -78,11 +97,14 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the model check, the flow through detailed placement with its checks, the floorplan check on good and bad inputs, and `signoff run --early` on the placed database |
-| `make signoff` | everything that is out of date for both revisions: the base from synthesis to GDS, the ECO revision from the base's routed database (`make eco`), the views of both (`make views`) and the layout pictures, then `signoff run` on `signoff/izola_rms.toml` and `signoff/izola_rms_eco.toml` side by side and the project's own checks on both final databases (floorplan and scan rules, clock insertion and skew, scan shift, four-state reset); every part runs even after a failure, and `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` passes the command's flag through (the command takes one of them in a run) |
+| `make ci` | the test command: bench, coverage and mutants of revision A1 and the bench of the base function through `signoff`, the model check, the flow through detailed placement with its checks, the floorplan check on good and bad inputs, `signoff run --early` on the placed database, the mutant walk and the base-digest comparison on its bad case |
+| `make signoff` | everything that is out of date for every revision: the base from synthesis to GDS, A1 from the base's routed database (`make a1`), the ECO revision from A1's (`make eco`), the views of all three (`make views`) and the layout pictures, then `signoff run` on `signoff/izola_rms.toml`, `signoff/izola_rms_a1.toml` and `signoff/izola_rms_eco.toml` side by side (five threads each) and the project's own checks on every final database; every part runs even after a failure, and `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` passes the command's flag through (the command takes one of them in a run). At this commit it does not pass, because A1 is not signed off |
 | `make signoff-base` | the base revision alone, the command and its own checks |
 | `make signoff-eco` | the ECO revision alone, the command and its own checks (clock, scan shift, reset) |
-| `make eco` | the ECO revision in `build/izola_rms_eco/`, from a copy of the base's `final.odb` |
+| `make a1` | revision A1 in `build/izola_rms_a1/`: the metal patch on a copy of the base's `final.odb`, its GDS, headline timing, layer-by-layer mask comparison with the base (`scripts/mask_compare.py`) and the spare table; `build/izola_rms_a1/synth.v` is the A1 RTL synthesized alone, equivalence's reference |
+| `make signoff-a1` | revision A1 alone, the command and its own checks (clock against the base, clock limits, scan shift, reset, floorplan and spare rules with the used spares, LEF equal to the base's) |
+| `make check-base-digest` | the base's build against release 1.3's digest (`runs/base_digest_8843191.txt`) |
+| `make eco` | the ECO revision in `build/izola_rms_eco/`, from a copy of A1's `final.odb` (release 1.3 made it from the base's) |
 | `make views` | the hand-off views of both revisions (`views-base`, `views-eco`), listed below |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to one stage, a database per stage under `build/izola_rms/` |
 | `make check-floorplan` | the floorplan and scan rules on the placed database |
