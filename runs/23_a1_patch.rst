@@ -141,6 +141,72 @@ the new flops' outputs ``a1_*``, so the three registers of the A1 netlist
 and the three spare flops stood unmatched and the read bit that depends on
 them differed.
 
+Runs N and N2
+-------------
+
+Three changes followed L and M. The new flops' output nets take the A1
+netlist's register names, so that ``equiv`` can match them. Every signal net
+with a shape from Via3 up within 100 um of the patch is held whole, with
+the clock nets there (1,396 nets, 78,117 obstructions), so that the router
+cannot move such a net between Metal2 and Metal3. At a branch's anchor only
+the held net's Metal1, Via1 and Metal2 shapes on the pin are left out, and
+the held clock nets with a rule get obstructions for all their shapes below
+Metal3 near the patch.
+
+N routed with no violation and changed no base net from Via3 up (36 base
+nets changed below Via3). Sign-off (``--only
+routing,parasitics,frozen,electrical,equiv,slack``): ``frozen`` passed all
+14 items, Via3 to TopMetal2 among them, and so did ``parasitics``,
+``electrical`` and ``slack``. ``equiv`` now matched all 4,781 registers and
+found one next state different, ``u_frame_ctrl.error_event_q[5]``: the
+unreachable state above, which the A1 netlist decodes as "state not active"
+from the three other state bits. The patch list now takes that decode from
+the base, ``_13288_`` (row 0 set cached and one of the three other bits set),
+which the base's frame start also uses, and the random simulation found no
+next state different. ``routing`` still failed, on four places:
+
+- a Via1 of ``_08007_``'s branch too near the net's own via at its anchor,
+  whose shapes were left out,
+- Metal2 spacing between ``u_frame_ctrl.blank_short``, moved by the router,
+  and the held leaf net ``clknet_leaf_13_clock_tap_0_net``, and at
+  ``row0_cached_q``'s anchor,
+- a Metal2 short of ``net13036``'s branch, which ran 1,079 um round
+  congestion, with the clock branch net ``clknet_3_7_0_clock_tap_1_net``
+  outside the 100 um region (x 1,080 um),
+- a Metal3 short of ``snap_enable_q``'s branch with the held net
+  ``net13448`` beside the anchor pin.
+
+N2, the same stage with the corrected decode, routed with no violation and
+changed no base net from Via3 up (38 base nets changed below Via3). Sign-off
+(``--only routing,parasitics,frozen,electrical,equiv,rtl,slack``)::
+
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  parasitics   3 of 3 items passed, 93 s
+    PASS  electrical   19 of 19 items passed, 94 s
+    PASS  slack        42 of 42 items passed, 96 s
+    PASS  frozen       14 of 14 items passed, 126 s
+    PASS  rtl          6 of 6 items passed, 193 s
+    FAIL  routing      4 of 10 items passed, 347 s
+
+``equiv`` proves the patched layout's netlist against the A1 RTL
+synthesized alone, in functional mode (``scan_en`` and ``scan_mode`` at 0).
+``routing`` fails on one repeated and one close Via1 cut (``snap_enable_q``
+and ``_08007_`` at their anchors), five Metal2 spaces and two shorts, all
+where a branch or a neighbour moved by the router meets a held net's shapes
+that were left out at an anchor or lie outside the held region
+(``_00410_`` with ``net13448`` on Metal3 at 577.9, 474.2 um; ``net13036``'s
+branch with ``clknet_3_7_0_clock_tap_1_net`` at x 1,080 um).
+
+Figures of N2, from the stage's log (flow extraction, not sign-off): paths
+through the patch at slow +5.764 ns setup and +0.694 ns hold, at fast +7.320
+ns setup and +0.249 ns hold; clock insertion 2.632 and 1.151 ns and skew
+0.410 and 0.166 ns at slow and fast, equal to the base's, the largest sink
+shift +16.1 ps at slow and +5.9 ps at fast
+(``u_frame_ctrl.row_open_q``, the anchor of the pixel flop's clock branch);
+27 new wires, the longest the reset branch of ``net13036`` at 1,079 um.
+Sign-off's ``slack`` gives setup +0.623 ns and hold +0.032 ns worst over
+its modes, as the base's.
+
 Own checks of A1 on bad inputs
 ------------------------------
 
@@ -159,26 +225,20 @@ unchanged, in 4 minutes 46 seconds.
 Open
 ----
 
-``izola_rms_a1`` is not signed off. What stands:
+``izola_rms_a1`` is not signed off: its ``routing`` fails (N2), and
+``drc``, ``lvs``, ``antenna``, ``gatesim`` and the rest of the run were not
+run on N2. What stands:
 
-- Held nets must stay visible to every net but their own branch: a held
-  net's anchor shapes could route as part of its branch net, or the anchor
-  could be a pin with room for a second via.
-- Neighbours that carry Via3 or above near the patch must be held, so that
-  the router cannot move them within the Metal2 to Metal3 range.
-- The new flops' output nets must take the A1 netlist's register names
-  (``u_frame_ctrl.error_event_q[5]``, ``u_frame_ctrl.error_hold_q[5]``,
-  ``u_regs.errors_q[5]``), so that ``equiv`` matches them.
+- Held nets must stay visible to every net but their own branch. The
+  shapes left out at an anchor let neighbours and vias come too near. The
+  anchor's own shapes could instead route as part of its branch net, or the
+  anchor could be a pin with room for a second via.
+- The held region must cover the branches' routes, or the branches must
+  stay inside it: the reset branch of ``net13036`` ran 1,079 um round
+  congestion and out of it. A nearer reset net, or a spare buffer, would
+  shorten it.
 - The ECO revision has not been made again from A1, and A1's views, own
   checks, mask comparison and the clean run are still to come. The first
   ECO made from run J's database stopped at its own clock check (``eco:
   clock wires changed``), as its router mended J's routing faults across
   several configuration clock leaf nets.
-
-Figures of M, from the stage's log (flow extraction, not sign-off): patch
-paths at slow +5.809 ns setup and +0.699 ns hold, at fast +7.329 ns setup
-and +0.248 ns hold; clock insertion and skew equal to the base's at both
-corners to the picosecond, the largest sink shift +16.7 ps at slow and
-+6.1 ps at fast (``u_frame_ctrl.row_open_q``, the anchor of the pixel
-flop's clock branch); 27 new wires, the longest the reset branch of
-``net13036`` at 1,079 um on Metal2 and Metal3.

@@ -119,6 +119,7 @@ foreach line [split [read $channel] \n] {
   if {$inst eq "NULL"} { error "a1: cell $name not found" }
   foreach pin $pins {
     if {![regexp {^(\w+)=(\S+)$} $pin -> term net_name]} { error "a1: cannot read '$pin' of $name" }
+    set net_name [string map {[ \\[ ] \\]} $net_name]
     set iterm [$inst findITerm $term]
     if {$iterm eq "NULL"} { error "a1: $name has no pin $term" }
     lappend plan [list $iterm $net_name]
@@ -132,8 +133,8 @@ close $channel
 # new pin is routed on a branch net of its own to the nearest sink pin of
 # that net (the anchor). While the router runs, the net is held: its wire is
 # saved, its pins are free, and obstructions of its shapes stand in for it,
-# its shapes on the anchor pin left out so that the branch can reach the
-# pin. Afterwards the branch's wire joins the net's own wire (merge_branch).
+# its Metal1, Via1 and Metal2 shapes on the anchor pin left out so that the
+# branch can reach the pin. Afterwards the branch's wire joins the net's own wire (merge_branch).
 # Obstructing those shapes as well left most branches short of their pins
 # (runs/23).
 set lost {}
@@ -198,7 +199,8 @@ dict for {name pins} $gained {
   foreach shape [wire_shapes [$net getWire]] {
     lassign $shape layer x0 y0 x1 y1
     set near 0
-    foreach box $keep_out {
+    if {[$layer getName] ni {Metal1 Via1 Metal2}} { set boxes {} } else { set boxes $keep_out }
+    foreach box $boxes {
       lassign $box bx0 by0 bx1 by1
       if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} { set near 1 }
     }
@@ -209,7 +211,9 @@ dict for {name pins} $gained {
 puts "a1: [dict size $held] base nets held for [llength $branches] branches, [llength $guards] obstructions"
 
 # Every other clock net near the patch is held too, whole, since the router
-# moved a gated leaf net beside a new route.
+# moved a gated leaf net beside a new route. So is every signal net with a
+# shape from Via3 up there, since the router, bound to Metal2 and Metal3,
+# took a Via3 off a neighbour that it moved (runs/23).
 set xs {}
 set ys {}
 foreach step $plan {
@@ -222,14 +226,15 @@ foreach entry $branches {
   lappend xs $x
   lappend ys $y
 }
-set margin [um 60.0]
+set margin [um 100.0]
 set region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 lassign $region rx0 ry0 rx1 ry1
 set held_clocks 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
-  if {[dict exists $held $net] || [dict exists $gained [$net getName]]} continue
+  if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
+  if {[dict exists $held $net] || [dict exists $gained [$net getName]] || [dict exists $lost [$net getName]]} continue
+  if {[$net getSigType] ne "CLOCK" && ![llength [upper [dict get $base_wires [$net getName]]]]} continue
   set shapes [wire_shapes [$net getWire]]
   set inside 0
   foreach shape $shapes {
@@ -241,7 +246,7 @@ foreach net [$block getNets] {
   hold_net $net
   incr held_clocks
 }
-puts [format "a1: %d clock nets held whole within %.0f,%.0f to %.0f,%.0f um, %d obstructions in all" \
+puts [format "a1: %d clock nets and nets with shapes from Via3 up held whole within %.0f,%.0f to %.0f,%.0f um, %d obstructions in all" \
   $held_clocks [microns $rx0] [microns $ry0] [microns $rx1] [microns $ry1] [llength $guards]]
 
 # The global router takes up the nets that change between its start and
@@ -340,26 +345,15 @@ set_routing_layers -signal Metal2-Metal3 -clock Metal2-Metal3
 set held_routes [hold_rule_nets a1]
 
 # The held nets with a rule leave their shapes below Metal3 out of the
-# obstructions (flow/lib/reroute.tcl). Near the patch they are added, but
-# for those at the nets' own pins, since a new route ran into a branch
-# net's Metal2 there.
+# obstructions (flow/lib/reroute.tcl). Near the patch they are added, since
+# new routes ran into clock branch nets' Metal2 there.
 set rule_guards {}
 dict for {net entry} [lindex $held_routes 0] {
-  set pin_boxes {}
-  foreach iterm [lindex $entry 2] {
-    set box [$iterm getBBox]
-    lappend pin_boxes [list [expr {[$box xMin] - [um 0.5]}] [expr {[$box yMin] - [um 0.5]}] [expr {[$box xMax] + [um 0.5]}] [expr {[$box yMax] + [um 0.5]}]]
-  }
   foreach shape [wire_shapes [lindex $entry 1]] {
     lassign $shape layer x0 y0 x1 y1
     if {[$layer getName] ni {Metal1 Via1 Metal2 Via2}} continue
     if {$x1 < $rx0 || $x0 > $rx1 || $y1 < $ry0 || $y0 > $ry1} continue
-    set on_pin 0
-    foreach box $pin_boxes {
-      lassign $box bx0 by0 bx1 by1
-      if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} { set on_pin 1 }
-    }
-    if {!$on_pin} { lappend rule_guards [odb::dbObstruction_create $block {*}$shape] }
+    lappend rule_guards [odb::dbObstruction_create $block {*}$shape]
   }
 }
 puts "a1: [llength $rule_guards] obstructions below Metal3 for held nets with a rule near the patch"

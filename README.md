@@ -22,7 +22,7 @@ The RTL now describes revision A1. `design.json` defines `IZOLA_REV_BASE`, which
 
 - The base's layers still build exactly as release 1.3 built them. A fresh clone of `bf7d0a9`, built from an empty folder, gave `PASS base_digest` against `runs/base_digest_8843191.txt` (synthesized netlist, final netlist, and all 164,165 instances' cells and places), and every stage database from `2_scan.odb` to `11_route.odb` was byte-identical to release 1.3's. `make signoff` runs `check-base-digest` with the other own checks.
 - Function, on both configurations (`signoff run ... --only lock,design,bench,coverage,mutants`, this session): bench 16 of 16, coverage 99.7% of lines and branches, mutants 27 of 30 and 20 of 20 in control. The bench reads `INFO.METAL_REV` and expects the base's behaviour where it reads 0.
-- The metal patch (`flow/izola_rms/a1_patch.txt`, 13 spares of three clusters, three of them flops kept out of the scan chains) is made by `flow/stages/a1.tcl` on a copy of the base's routed database. Its best run so far (M in `runs/23`) routes with no violation, keeps every cell, filler and diode in place, changes no clock wire but the three new leaf branches, keeps clock insertion and skew equal to the base's to the picosecond, and passes sign-off's `parasitics` and `electrical`. It is **not signed off**: `frozen` fails on one neighbour net that the router moved off its Via3, run L showed shorts where the router moved neighbours through shapes held back at the branch anchors, and `equiv` fails until the new flops' output nets take the A1 registers' names. The ECO revision has not been made again from A1, and A1's views, mask comparison and clean run are still to come.
+- The metal patch (`flow/izola_rms/a1_patch.txt`, 13 spares of three clusters, three of them flops kept out of the scan chains) is made by `flow/stages/a1.tcl` on a copy of the base's routed database. In its best run (N2 in `runs/23`, the patch list and stage of this commit) the router leaves no violation, every cell, filler and diode stays in place, no base net changes from Via3 up, no clock wire changes but the three new leaf branches, and clock insertion and skew equal the base's to the picosecond at slow and fast. On that run sign-off passes `equiv` (the patched netlist against the A1 RTL synthesized alone), `rtl`, `frozen` (base layers, ports, pins, outline, clock tree, and every layer from Via3 up), `parasitics`, `electrical` and `slack`. A1 is **not signed off**: `routing` fails on a few places where a branch or a neighbour moved by the router comes too near a held net, and the rest of its run (DRC, LVS, antennas, gate simulation) was not made. The ECO revision has not been made again from A1, and A1's views, mask comparison, own checks and clean run are still to come.
 
 ### Release 1.3
 
@@ -71,12 +71,11 @@ Figures come from the clean run of `66d400d` (`runs/22_trunk_space.rst`), whose 
 | slew, capacitance, fanout | within limits | pass | pass | `electrical` |
 | scan shift, reset, floorplan and spare rules | pass | all pass | scan and reset pass (floorplan rules are the base's) | `scripts/scan_shift`, `scripts/reset_xcheck`, `scripts/check_floorplan.tcl` |
 
-CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `66d400d` (6 passed, 0 failed, 22 minutes while the clean run shared the machine; 14 minutes alone at `d497418`). The commits after it change records and documents only.
+CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `b53ab8f` (7 passed, 0 failed, 25 minutes while A1 probes and sign-off runs shared the machine). It is over the 20-minute aim: the bench's build takes longer with the A1 cases in its errors run, and CI now runs the function checks of both configurations. The commit after it changes only the A1 patch list, the A1 stage and the records, which CI does not run. At release 1.3, `66d400d`: 6 passed, 22 minutes while the clean run shared the machine.
 
 Weaknesses that stand (release 1.3, and the work on release 1.4):
 
-- Revision A1 is not signed off, for the reasons above; the patch list was checked only by random simulation of the patched base netlist against the A1 netlist (1,024 states, not committed) and by sign-off's `rtl` on run L, whose `equiv` did not match the new registers.
-- The A1 patch decodes "not active" from the frame controller's active state bit alone, as the base's frame start does. The A1 netlist ORs the three other one-hot bits; the two differ only in the unreachable state with no state bit set.
+- Revision A1 is not signed off, for the reasons above.
 - The three flops of A1 are outside the scan chains, which leaves about 40 stuck-at faults of the patch unobserved by scan (specification, Revision A1 in metal); no fault simulation was run.
 - `flow/stages/a1.tcl` keeps its own copy of the wire-to-shape walk of `flow/lib/reroute.tcl`, since that file is an input of the base's stages, which must stay as release 1.3 built them.
 
