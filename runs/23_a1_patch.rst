@@ -207,6 +207,11 @@ shift +16.1 ps at slow and +5.9 ps at fast
 Sign-off's ``slack`` gives setup +0.623 ns and hold +0.032 ns worst over
 its modes, as the base's.
 
+N3 widened the held region to 250 um and held, besides, every net with a
+shape within 3 um of an anchor pin. The router then moved 112 base nets
+(none from Via3 up) and ended with 11 violations after 20 passes, so the
+change was not kept and the stage stays as in N2.
+
 Own checks of A1 on bad inputs
 ------------------------------
 

@@ -47,3 +47,4 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 23_a1_patch.rst (M),"as L with merge_branch: no repeated cut; parasitics and electrical pass, frozen fails on net13441 (Via3)",A1 sign-off (fail),22678,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
 23_a1_patch.rst (N),"register names on the new flops' nets, nets with shapes from Via3 up held near the patch: 0 router violations, no base net changed from Via3 up; sign-off frozen, parasitics, electrical, slack pass; routing fails (4 places), equiv fails on error_event_q[5] (unreachable state decode)",A1 sign-off (fail),22678,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
 23_a1_patch.rst (N2),"as N with the frame controller's not-active decode of the A1 netlist (_13288_): 0 router violations, no base net changed from Via3 up; sign-off equiv, rtl, frozen, parasitics, electrical, slack pass; routing fails (2 Via1, 5 Metal2 spaces, 2 shorts at held nets' shapes)",A1 sign-off (fail),22678,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
+23_a1_patch.rst (N3),"held region widened to 250 um and nets within 3 um of an anchor held: 112 base nets moved, 11 router violations left after 20 passes; not kept",A1 route (fail),22678,,,,,,,11,4536.96 x 910.98,
