@@ -107,11 +107,11 @@ offset name             access reset     fields
 0x18   ZONE_WIDTH       RW     1368      bits 13:0, zone width in pixels, a multiple of 6, at least 6
 0x1C   ZONE_HEIGHT      RW     1008      bits 13:0, zone height in rows, a multiple of 6, at least 6
 0x20   HYSTERESIS       RW     16        bits 7:0
-0x24   FRAME_COUNT      RO     --        bits 15:0, frames accepted since the pixel reset, wrapping
+0x24   FRAME_COUNT      RO     --        bits 15:0, frames started since the pixel reset (a ``pix_in_sof`` after short blanking starts none), wrapping
 0x28   INFO             RO     --        bits 2:0 ``NUM_DIRECTIONS``; bits 7:4 ``METAL_REV`` (0 base revision, 1 revision A1)
 ====== ================ ====== ========= ===================================================================
 
-Bits not listed read 0 and ignore writes. Values outside the stated ranges give unspecified output but never stop the block: the next frame with legal values is processed exactly. ``STATUS.PIX_RESET`` and ``STATUS.GAINS_READY`` lag the pixel domain by the two-stage synchronizer or by up to two ``cfg_clk`` cycles. ``ERRORS`` bits are set by the pixel domain and cleared by writing 1. A flag raised by the beat that the rising ``pix_clk`` edge T samples is set in ``ERRORS`` at the first rising ``cfg_clk`` edge from T + 2 on. A write to ``ERRORS`` takes effect at the edge at which its ``s_axi_bvalid`` rises. A pixel reset clears the pending capture of the pixel domain but not the register, so a flag is lost when the pixel domain enters reset before the edge that would set it. A flag whose edge falls while the configuration domain is in reset, from the edge at which it enters reset to the edge at which it leaves, is lost too. ``FRAME_COUNT`` is cleared by the pixel reset.
+Bits not listed read 0 and ignore writes. Values outside the stated ranges give unspecified output but never stop the block: the next frame with legal values is processed exactly. ``STATUS.PIX_RESET`` lags the pixel domain by the two-stage synchronizer, and the other ``STATUS`` bits and ``FRAME_COUNT`` by up to two ``cfg_clk`` cycles. ``ERRORS`` bits are set by the pixel domain and cleared by writing 1. A flag raised by the beat that the rising ``pix_clk`` edge T samples is set in ``ERRORS`` at the first rising ``cfg_clk`` edge from T + 2 on. A write to ``ERRORS`` takes effect at the edge at which its ``s_axi_bvalid`` rises. A pixel reset clears the pending capture of the pixel domain but not the register, so a flag is lost when the pixel domain enters reset before the edge that would set it. A flag whose edge falls while the configuration domain is in reset, from the edge at which it enters reset to the edge at which it leaves, is lost too. ``FRAME_COUNT`` is cleared by the pixel reset.
 
 ``INFO.METAL_REV`` tells software which function it runs on. It reads 1 in revision A1 and in the ECO revision made from it, and 0 in the base revision, whose ``ERRORS`` has no bit 5 (it reads 0 and ignores writes).
 

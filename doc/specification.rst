@@ -103,9 +103,9 @@ Output markers
 Latency and throughput
 ----------------------
 
-The block sustains three pixels per cycle. The latency beyond the row delay is at most 18 cycles in both modes. It is counted from the input beat that carries the output beat's last column in the row that completes the window, with back-to-back beats, to the output beat. The last two output beats of a row need two beats beyond the row end, so the block completes each row by itself during blanking, knowing the row end from ``LINE_PIXELS``.
+The block sustains three pixels per cycle. The latency beyond the row delay is at most 18 cycles in both modes. It is counted for the input beat that carries the output beat's last column in the row that completes the window, with back-to-back beats. It is counted in ``pix_clk`` cycles from the cycle in which that input beat is on the input pins to the one in which the output beat is on the output pins. With gaps inside a row, an output beat also waits for the second input beat after that beat, or for the row's end, and the bound counts from that beat. The last two output beats of a row need two beats beyond the row end, so the block completes each row by itself during blanking, knowing the row end from ``LINE_PIXELS``.
 
-The throughput figure ``pixels_per_cycle`` of the workload run is the output pixels of the emitted rows divided by the sum, over those rows, of the cycles from each row's first output beat to its last (both counted). It must be 3.0 with back-to-back input beats.
+The throughput figure ``pixels_per_cycle`` of the workload run is the output pixels of the emitted rows divided by the sum, over those rows, of the cycles from each row's first output beat to its last (both counted). The workload run is in remosaic mode, and the figure must be 3.0 with back-to-back input beats.
 
 Frame control
 -------------
@@ -118,10 +118,10 @@ state        behaviour
 fill         reads the row 0 gain set into the cache; beats other than ``pix_in_sof`` are ignored
 wait         waits for ``pix_in_sof``; other beats are ignored
 active       accepts the rows of a frame
-drop         ignores beats until the next ``pix_in_sof``
+drop         ignores beats until the next ``pix_in_sof``, also after its fill has ended. One that meets ``ENABLE`` clear leads to wait when no fill is in progress or pending.
 ============ =============================================================================================
 
-The row 0 fill starts when the pixel reset ends, after the last row of a frame, when a frame is abandoned, and after every register or gain-table write, or configuration reset, that completes while the pixel domain is not active. A write that completes during a fill starts another fill after it. A fill takes its snapshot of all configuration registers in the cycle in which it starts, and a frame is processed with the latest snapshot, that of the last fill started at or before the ``pix_clk`` edge that samples its ``pix_in_sof``.
+The row 0 fill starts when the pixel reset ends, after the last row of a frame, when a frame is abandoned, and after every register or gain-table write that completes, and every configuration reset that begins, while the pixel domain is not active. Writes that complete during a fill start one more fill after it. A fill takes its snapshot of all configuration registers in the cycle in which it starts, and a frame is processed with the latest snapshot, that of the last fill started at or before the ``pix_clk`` edge that samples its ``pix_in_sof``.
 
 The block records whether a complete row 0 set has been read into the cache since the last frame ended, a frame was abandoned, or the pixel reset ended. A ``pix_in_sof`` in the wait state, or in the fill or drop state once such a set is cached, starts an active frame when the snapshot has ``ENABLE`` set. The fill in progress and any fill pending behind it are then cancelled, and the frame starts with the cache as it stands. When the snapshot has ``ENABLE`` clear, no frame starts, ``SOF_DISABLED`` is set and the fills go on. A ``pix_in_sof`` that arrives before a complete set has been cached, or during an active frame (a row other than ``FRAME_ROWS``), starts a dropped frame and sets ``SOF_EARLY`` and ``FRAME_DROPPED``, whatever ``ENABLE`` holds. The fill in progress then goes on.
 
@@ -129,11 +129,11 @@ The block records whether a complete row 0 set has been read into the cache sinc
 
 Because ``ENABLE`` is read from the snapshot, a ``CTRL`` write acts on a ``pix_in_sof`` only through the fill that it starts. When no fill is in progress and no frame is active, a ``pix_in_sof`` sampled two or more edges after the edge at which the write's ``s_axi_bvalid`` rises sees the new ``ENABLE``, and one sampled earlier sees the old.
 
-A fill reads one zone column per cycle. The six gains of a zone are its two words in the two macros, read together and written into the cache in one cycle, so every zone of the cache holds either the gains it had before the fill or those that the fill read, never a mix. Counted in rising ``pix_clk`` edges from the edge S at which a fill starts, zone column c is written into the cache at edge S + 4 + c, and the fill ends with column 8 at S + 12. A fill cancelled by a ``pix_in_sof`` sampled at edge T has written the columns due at edges up to T, and the other columns keep their gains. When no fill is in progress and no frame is active, the fill that a gain-table write starts begins one edge before the edge at which ``s_axi_bvalid`` rises, and the fill that a register write starts begins two edges after it. Zone column c therefore holds a gain written with ``s_axi_bvalid`` rising at edge B for a frame whose ``pix_in_sof`` is sampled at edge B + 3 + c or later. Later rows of the frame read the gain table as it stands at their own row-set fill.
+A fill reads one zone column per cycle. The six gains of a zone are its two words in the two macros, read together and written into the cache in one cycle, so every zone of the cache holds either the gains it had before the fill or those that the fill read, never a mix. Counted in rising ``pix_clk`` edges from the edge S at which a fill starts, zone column c is written into the cache at edge S + 4 + c, and the fill ends with column 8 at S + 12 and is in progress from S to S + 12. A fill cancelled by a ``pix_in_sof`` sampled at edge T has written the columns due at edges up to T, and the other columns keep their gains. When no fill is in progress and no frame is active, the fill that a gain-table write starts begins one edge before the edge at which ``s_axi_bvalid`` rises, and the fill that a register write starts begins two edges after it. Zone column c therefore holds a gain written with ``s_axi_bvalid`` rising at edge B for a frame whose ``pix_in_sof`` is sampled at edge B + 3 + c or later. Later rows of the frame read the gain table as it stands at their own row-set fill.
 
-A row that is short (``pix_in_sol`` before ``LINE_PIXELS`` pixels), long (a beat after ``LINE_PIXELS`` pixels without ``pix_in_sol``), or that starts after fewer than 32 cycles without a valid beat (the first row of a frame too, counted from the last beat before it) abandons the frame: the matching flag (``ROW_SHORT``, ``ROW_LONG``, ``BLANK_SHORT``) and ``FRAME_DROPPED`` are set, the state becomes drop, and a fill starts. The output beats of an abandoned frame after the faulty beat are not specified, and none of them carries ``pix_out_sof``. The next accepted frame is processed exactly.
+A row that is short (``pix_in_sol`` before ``LINE_PIXELS`` pixels), long (a beat after ``LINE_PIXELS`` pixels without ``pix_in_sol``), or that starts after fewer than 32 cycles without a valid beat (the first row of a frame too, counted from the last beat before it) abandons the frame: the matching flag (``ROW_SHORT``, ``ROW_LONG``, ``BLANK_SHORT``) and ``FRAME_DROPPED`` are set, the state becomes drop, and a fill starts. The output beats of an abandoned frame that leave after the faulty beat are not specified, and none of them carries ``pix_out_sof`` except the first beat of output row 0 when every input beat that it needs came before the faulty beat. The next accepted frame is processed exactly.
 
-After ``FRAME_ROWS`` rows the frame ends and the row 0 fill starts. Beats after the last row of a frame and before the next ``pix_in_sof`` are ignored. When several conditions hold on one beat, each sets its flag (a ``pix_in_sof`` in mid-row sets ``SOF_EARLY``, ``ROW_SHORT`` and ``FRAME_DROPPED``).
+After ``FRAME_ROWS`` rows the frame ends and the row 0 fill starts. Beats after the last row of a frame and before the next ``pix_in_sof`` are ignored. When several conditions hold on one beat, each sets its flag (a ``pix_in_sof`` in mid-row sets ``SOF_EARLY``, ``ROW_SHORT`` and ``FRAME_DROPPED``). A row start that cuts a row short sets ``ROW_SHORT`` and never ``BLANK_SHORT``.
 
 Resets
 ------
@@ -144,7 +144,7 @@ Until the domain enters reset it works as usual: beats are taken, output beats l
 
 A pixel reset alone clears the pixel pipeline, the counters, the gain cache and the error capture of the pixel domain. The registers and the gain table keep their contents. When the reset ends, the row 0 fill starts and beats are dropped until the first ``pix_in_sof`` after it. An AXI access to the gain table while the pixel domain is in reset completes with SLVERR, and a write then changes nothing. An access that has already reached the gain macro when the domain enters reset is completed and answered OKAY, so a gain-table write is done exactly when it is answered OKAY.
 
-A configuration reset alone returns the registers to their reset values, which clears ``ENABLE``. The pixel domain finishes the frame in progress with its snapshot and accepts no new frame, because the next fill takes ``ENABLE`` clear. The AXI port is not ready (``awready``, ``wready``, ``arready`` low, no response pending) while the configuration logic is in reset. Each domain's reset state reaches the other domain through a two-stage synchronizer. The configuration registers are reset synchronously, and the end of a configuration reset starts a row 0 fill unless a frame is active, so no snapshot holds a value from before the reset.
+A configuration reset alone returns the registers to their reset values, which clears ``ENABLE``. The pixel domain finishes the frame in progress with its snapshot. The row 0 fill that the reset starts, at the fourth rising ``pix_clk`` edge after the edge at which the configuration domain enters reset or after the fill then in progress, takes ``ENABLE`` clear. A ``pix_in_sof`` sampled before it starts can still start a frame with the earlier snapshot. The AXI port is not ready (``awready``, ``wready``, ``arready`` low, no response pending) while the configuration logic is in reset. Each domain's reset state reaches the other domain through a two-stage synchronizer. The configuration registers are reset synchronously, so no snapshot holds a partly cleared value, and no fill starts when the reset ends.
 
 Registers that drive SRAM inputs are reset synchronously, so a reset never changes a macro input between clock edges. The reset paths from each synchronizer are timed as clocked paths with recovery and removal checks, those into the other domain within one ``pix_clk`` period, and carry no timing exception. Only the reset ports themselves have a delay bound in place of a clocked budget.
 

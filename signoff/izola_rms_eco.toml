@@ -65,8 +65,9 @@ modes = ["func_eco"]
 input_ns = [0.0, 1.7]
 output_ns = [0.0, 1.7]
 
-# the platform's copy of this view limits A_DOUT to 0.064 pF, which no
-# capture net meets, so the kit's own views are named
+# the platform's copy of this view gives A_DOUT a max_capacitance of
+# 6.4e-14 pF, which no capture net meets, so the kit's own views (0.064 pF)
+# are named
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
