@@ -138,7 +138,7 @@ register or gain write while waiting for ``pix_in_sof``         a new row 0 fill
 beat in the two cycles after ``pix_rst_n`` falls                taken as usual; the pixel domain enters reset at the second rising ``pix_clk`` edge, and ``pix_out_valid`` is low from then on
 AXI access in the two cycles after ``cfg_rst_n`` falls          may be taken; a transaction without its response at the second rising ``cfg_clk`` edge is lost
 beat in the first cycle after ``pix_rst_n`` rises               ignored: the synchronizer and then the row 0 fill run first
-AXI access in the first cycle after ``cfg_rst_n`` rises         waits: the ready outputs rise after the two-stage synchronizer releases, and the access is then taken
+AXI access in the first cycle after ``cfg_rst_n`` rises         waits: the ready outputs rise after the two-stage synchronizer releases, and the access is then taken (base revision: a gain-table access is answered SLVERR and not done, and ``STATUS.PIX_RESET`` reads 1)
 ``pix_in_sof`` while the snapshot has ``ENABLE`` clear          no frame starts; ``SOF_DISABLED`` alone, whatever the blanking before it (base revision: no flag)
 ``pix_in_sof`` during a frame or before a row 0 set is cached   the frame is dropped; ``SOF_EARLY`` and ``FRAME_DROPPED``, and never ``SOF_DISABLED``, whatever ``ENABLE`` holds
 ``CTRL`` write changing ``ENABLE`` near a ``pix_in_sof``        with no fill in progress and no frame active, the ``pix_in_sof`` sees the new ``ENABLE`` when it is sampled two or more edges after the edge at which ``s_axi_bvalid`` rises, and the old one otherwise

@@ -144,7 +144,7 @@ Until the domain enters reset it works as usual: beats are taken, output beats l
 
 A pixel reset alone clears the pixel pipeline, the counters, the gain cache and the error capture of the pixel domain. The registers and the gain table keep their contents. When the reset ends, the row 0 fill starts and beats are dropped until the first ``pix_in_sof`` after it. An AXI access to the gain table while the pixel domain is in reset completes with SLVERR, and a write then changes nothing. An access that has already reached the gain macro when the domain enters reset is completed and answered OKAY, so a gain-table write is done exactly when it is answered OKAY.
 
-A configuration reset alone returns the registers to their reset values, which clears ``ENABLE``. The pixel domain finishes the frame in progress with its snapshot. The row 0 fill that the reset starts, at the fourth rising ``pix_clk`` edge after the edge at which the configuration domain enters reset or after the fill then in progress, takes ``ENABLE`` clear. A ``pix_in_sof`` sampled before it starts can still start a frame with the earlier snapshot. The AXI port is not ready (``awready``, ``wready``, ``arready`` low, no response pending) while the configuration logic is in reset. Each domain's reset state reaches the other domain through a two-stage synchronizer. The configuration registers are reset synchronously, so no snapshot holds a partly cleared value, and no fill starts when the reset ends.
+A configuration reset alone returns the registers to their reset values, which clears ``ENABLE``. The pixel domain finishes the frame in progress with its snapshot. The row 0 fill that the reset starts, at the fourth rising ``pix_clk`` edge after the edge at which the configuration domain enters reset or after the fill then in progress, takes ``ENABLE`` clear. A ``pix_in_sof`` sampled before it starts can still start a frame with the earlier snapshot. The AXI port is not ready (``awready``, ``wready``, ``arready`` low, no response pending) while the configuration logic is in reset. Each domain's reset state reaches the other domain through a two-stage synchronizer. In revision A1 these synchronizers, and the pixel domain's copies of the register-write toggle and of the configuration reset state, have no reset, so a reset of one domain alone never makes them disagree with the other domain. They are unknown after power-up until the other domain's reset has taken effect, so at power-up both inputs must be held low together for at least three ``cfg_clk`` cycles. In the base revision they are cleared by their own domain's reset. There, a gain-table access in the first two ``cfg_clk`` edges after a configuration reset alone is answered SLVERR and not done, and ``STATUS.PIX_RESET`` reads 1 meanwhile. A pixel reset alone after an odd number of register writes also runs a second row 0 fill, so ``GAINS_READY`` comes 13 edges later. The configuration registers are reset synchronously, so no snapshot holds a partly cleared value, and no fill starts when the reset ends.
 
 Registers that drive SRAM inputs are reset synchronously, so a reset never changes a macro input between clock edges. The reset paths from each synchronizer are timed as clocked paths with recovery and removal checks, those into the other domain within one ``pix_clk`` period, and carry no timing exception. Only the reset ports themselves have a delay bound in place of a clocked budget.
 

@@ -71,18 +71,25 @@ module izola_frame_ctrl (
   logic write_toggle_q;
   logic config_event;
 
-  izola_sync u_cfg_state_sync (
+  izola_sync #(.HAS_RESET(izola_remosaic_pkg::CROSSING_RESET)) u_cfg_state_sync (
     .clk     (clk),
     .rst_n   (rst_n),
     .data_in (cfg_reset_n),
     .data_out(cfg_ready)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_ready_q <= 1'b0;
-      write_toggle_q <= 1'b0;
-    end else begin
+  if (izola_remosaic_pkg::CROSSING_RESET) begin : crossing_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_ready_q <= 1'b0;
+        write_toggle_q <= 1'b0;
+      end else begin
+        cfg_ready_q <= cfg_ready;
+        write_toggle_q <= cfg_write_toggle;
+      end
+    end
+  end else begin : crossing_free
+    always_ff @(posedge clk) begin
       cfg_ready_q <= cfg_ready;
       write_toggle_q <= cfg_write_toggle;
     end

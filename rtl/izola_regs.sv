@@ -60,7 +60,7 @@ module izola_regs #(
   // pixel domain reset state
   logic pix_ready;
 
-  izola_sync u_pix_state_sync (
+  izola_sync #(.HAS_RESET(izola_remosaic_pkg::CROSSING_RESET)) u_pix_state_sync (
     .clk     (clk),
     .rst_n   (rst_n),
     .data_in (pix_reset_n),

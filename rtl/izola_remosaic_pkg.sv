@@ -5,13 +5,17 @@ package izola_remosaic_pkg;
   // Metal revision. The base revision's design file (design.json) defines
   // IZOLA_REV_BASE, which selects the function that the base layers were
   // released with. Without it the sources describe revision A1: ERRORS bit 5
-  // SOF_DISABLED, and INFO.METAL_REV reads 1.
+  // SOF_DISABLED, INFO.METAL_REV reads 1, and each domain's copies of the
+  // other domain's state have no reset (CROSSING_RESET clear), so a reset of
+  // one domain alone cannot make them disagree with the other.
 `ifdef IZOLA_REV_BASE
   localparam int ERROR_FLAGS = 5;
   localparam logic [3:0] METAL_REV = 4'd0;
+  localparam bit CROSSING_RESET = 1'b1;
 `else
   localparam int ERROR_FLAGS = 6;
   localparam logic [3:0] METAL_REV = 4'd1;
+  localparam bit CROSSING_RESET = 1'b0;
 `endif
 
   // direction steps

@@ -17,6 +17,9 @@ module izola_rms_tb;
   localparam int MAX_ERRORS = 10;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int AXI_TIMEOUT = 2000;
+  // row 0 fill, and GAINS_READY after a pixel reset, in pix_clk edges
+  localparam int FILL_EDGES = 13;
+  localparam int RESET_READY_EDGES = 24;
 
   localparam logic [12:0] ADDR_CTRL = 13'h0000;
   localparam logic [12:0] ADDR_STATUS = 13'h0004;
@@ -381,10 +384,12 @@ module izola_rms_tb;
   endtask
 
   // rising pix_clk edges, counted as cycle counts them, at which the last sof was
-  // sampled, s_axi_bvalid last rose and the pixel domain last entered reset
+  // sampled, s_axi_bvalid or s_axi_rvalid last rose, and each domain last entered reset
   int sof_edge;
   int response_edge;
+  int read_response_edge;
   int pix_reset_edge;
+  int cfg_reset_edge;
   int cfg_rise_parity;
 
   // markers and data carry noise while pix_in_valid is low
@@ -640,13 +645,19 @@ module izola_rms_tb;
 
   always @(negedge pix_clk) begin : edge_tracker
     logic bvalid_before;
+    logic rvalid_before;
     logic pix_reset_before;
+    logic cfg_reset_before;
 
     if (cfg_clk) cfg_rise_parity = cycle % 2;
     if (s_axi_bvalid && !bvalid_before) response_edge = cycle;
+    if (s_axi_rvalid && !rvalid_before) read_response_edge = cycle;
     if (!pix_reset_stages[1] && !pix_reset_before) pix_reset_edge = cycle;
+    if (!cfg_reset_stages[1] && !cfg_reset_before) cfg_reset_edge = cycle;
     bvalid_before = s_axi_bvalid;
+    rvalid_before = s_axi_rvalid;
     pix_reset_before = !pix_reset_stages[1];
+    cfg_reset_before = !cfg_reset_stages[1];
   end
 
   // ERRORS records a flag of the beat sampled at edge T at the first rising
@@ -1312,6 +1323,104 @@ module izola_rms_tb;
     finish_output();
     check_read(ADDR_FRAME_COUNT, 1, 32'hFFFF, "FRAME_COUNT after the last pixel reset");
     check_errors(0, "at the end");
+
+    run_pixel_reset_fills();
+  endtask
+
+  // STATUS read back to back from the rise of pix_rst_n, after a pixel reset alone
+  // that follows the given number of register writes since the configuration reset.
+  // Revision 0 clears its copy of the write toggle with the pixel reset, so after
+  // an odd number of writes it runs a second row 0 fill right behind the first.
+  task automatic check_fill_after_pixel_reset(input int writes, input int low_cycles);
+    logic [31:0] data;
+    string fault;
+    string reads;
+    bit second_fill;
+    bit reset_cleared;
+    bit ready_seen;
+    int ready_bound;
+    int window_end;
+    int leave_edge;
+    int offset;
+    int first_ready;
+    int second_fill_offset;
+
+    second_fill = metal_rev == 4'd0 && writes % 2 == 1;
+    ready_bound = second_fill ? RESET_READY_EDGES + FILL_EDGES : RESET_READY_EDGES;
+    window_end = RESET_READY_EDGES + 6;
+    wait_gains_ready();
+    check_read(ADDR_STATUS, 32'h2, '1, "STATUS waiting before a pixel reset");
+
+    @(negedge pix_clk);
+    pix_rst_n = 1'b0;
+    wait_cycles(low_cycles);
+    pix_rst_n = 1'b1;
+    leave_edge = cycle + 2;
+
+    fault = "";
+    reads = "";
+    reset_cleared = 1'b0;
+    ready_seen = 1'b0;
+    first_ready = -1;
+    second_fill_offset = -1;
+    do begin
+      axi_read(ADDR_STATUS, data, OKAY);
+      offset = read_response_edge - leave_edge;
+      reads = {reads, $sformatf(" 0x%0h@%0d", data, offset)};
+      if (fault == "") begin
+        if ($isunknown(data) || (data & ~32'h3) != 0 || data == 32'h3)
+          fault = "a value other than 0x0, 0x1 or 0x2";
+        else if (data[0] && reset_cleared)
+          fault = "PIX_RESET set again";
+        else if (!data[1] && ready_seen)
+          fault = "GAINS_READY cleared again, so a later row 0 fill ran";
+        else if (data[1] && offset < FILL_EDGES)
+          fault = $sformatf("GAINS_READY before a row 0 fill of %0d edges could end", FILL_EDGES);
+        else if (data != 32'h2 && offset >= ready_bound)
+          fault = $sformatf("GAINS_READY missing %0d or more edges after the pixel domain left reset", ready_bound);
+        else if (second_fill && offset >= RESET_READY_EDGES && offset <= window_end && data != 32'h0)
+          fault = $sformatf("revision 0 reads 0x0 from %0d to %0d edges, in its second row 0 fill", RESET_READY_EDGES, window_end);
+      end
+      if (!data[0]) reset_cleared = 1'b1;
+      if (data[1] && !ready_seen) begin
+        ready_seen = 1'b1;
+        first_ready = offset;
+      end
+      if (data == 32'h0 && offset >= RESET_READY_EDGES && offset <= window_end) second_fill_offset = offset;
+    end while (offset < ready_bound + 2 * FILL_EDGES);
+
+    if (fault != "") begin
+      record_error($sformatf("STATUS after a pixel reset of %0d pix_clk cycles behind %0d register writes: %s; reads (value@edges after the pixel domain left reset):%s",
+                             low_cycles, writes, fault, reads));
+    end else if (second_fill) begin
+      if (second_fill_offset < 0) fail_now($sformatf("bench: no STATUS read answered %0d to %0d edges after the pixel domain left reset", RESET_READY_EDGES, window_end));
+      $display("pix_reset: revision 0's known fault seen as expected: after a pixel reset of %0d pix_clk cycles behind %0d register writes STATUS reads 0x0 at %0d edges and 0x2 from %0d, a second row 0 fill",
+               low_cycles, writes, second_fill_offset, first_ready);
+    end else begin
+      $display("pix_reset: pixel reset of %0d pix_clk cycles behind %0d register writes, STATUS 0x2 from %0d edges after the pixel domain left reset",
+               low_cycles, writes, first_ready);
+    end
+  endtask
+
+  // a configuration reset, then three register writes and a fourth, each followed
+  // by pixel resets of 4 and 30 cycles
+  task automatic run_pixel_reset_fills();
+    cfg_drive_point();
+    cfg_rst_n = 1'b0;
+    repeat (4) cfg_drive_point();
+    cfg_rst_n = 1'b1;
+    axi_write(ADDR_LINE_PIXELS, case_register(ADDR_LINE_PIXELS, 6144), 4'hF, OKAY);
+    axi_write(ADDR_CTRL, case_register(ADDR_CTRL, 1), 4'hF, OKAY);
+    axi_write(ADDR_HYSTERESIS, case_register(ADDR_HYSTERESIS, 16), 4'hF, OKAY);
+    check_fill_after_pixel_reset(3, 4);
+    check_fill_after_pixel_reset(3, 30);
+
+    axi_write(ADDR_FRAME_ROWS, case_register(ADDR_FRAME_ROWS, 6), 4'hF, OKAY);
+    check_fill_after_pixel_reset(4, 4);
+    check_fill_after_pixel_reset(4, 30);
+
+    load_registers();
+    wait_gains_ready();
   endtask
 
   // s_axi_arready, or with response set s_axi_rvalid, seen at a sample point
@@ -1507,6 +1616,103 @@ module izola_rms_tb;
         fail_now($sformatf("after cfg_rst_n fell 0.3 cycles after edge %s the pixel domain does not wait for sof (STATUS 0x%h), so the sof at B + 3 was taken as early",
                            fall_point, data));
     end
+
+    run_first_access_after_cfg_reset();
+  endtask
+
+  // cfg_rst_n low for four cfg_clk cycles with the block waiting for sof, and one
+  // access offered in the first cfg_clk cycle after it rises
+  task automatic access_after_cfg_reset(input bit do_write, input logic [12:0] address, input logic [31:0] write_data,
+                                        output logic [1:0] response, output logic [31:0] read_data);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    int write_edge;
+    int read_edge;
+
+    wait_gains_ready();
+    check_read(ADDR_STATUS, 32'h2, '1, "STATUS waiting before a configuration reset");
+    cfg_drive_point();
+    cfg_rst_n = 1'b0;
+    repeat (3) cfg_drive_point();
+    axi_access(do_write, !do_write, address, write_data, 4'hF, address, 0, 1'b1,
+               write_response, read_response, read_data, write_edge, read_edge);
+    response = do_write ? write_response : read_response;
+  endtask
+
+  // Revision 0 resets its copy of the pixel reset state with the configuration
+  // domain, so for two cycles after a configuration reset it answers gain-table
+  // accesses with SLVERR and reads STATUS.PIX_RESET set.
+  task automatic run_first_access_after_cfg_reset();
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] table_word;
+    logic [31:0] status;
+    logic [12:0] address;
+    string outcome;
+    int offset;
+
+    address = ADDR_GAINS + 13'(4 * 100);
+    old_word = case_gains[100];
+    new_word = old_word ^ 32'h5A5A_5A5A;
+    load_registers();
+    check_read(address, old_word, '1, "gain word 100 before the configuration resets");
+
+    // gain write
+    access_after_cfg_reset(1'b1, address, new_word, response, data);
+    axi_read(address, table_word, OKAY);
+    if (table_word === new_word) outcome = "written";
+    else if (table_word === old_word) outcome = "kept";
+    else outcome = "corrupt";
+    $display("cfg_reset: gain write offered as cfg_rst_n rose answered %s, word 100 %s", response_name(response), outcome);
+    if (metal_rev == 4'd0) begin
+      if (response !== SLVERR || table_word !== old_word)
+        record_error($sformatf("revision 0: gain write offered as cfg_rst_n rose answered %s and word 100 reads 0x%h, expected its known fault, SLVERR with the word kept (0x%h)",
+                               response_name(response), table_word, old_word));
+      else
+        $display("cfg_reset: revision 0's known fault seen as expected: the gain write was refused with SLVERR");
+    end else begin
+      if (response !== OKAY)
+        record_error($sformatf("gain write offered as cfg_rst_n rose answered %s, expected OKAY", response_name(response)));
+      if (table_word !== new_word)
+        record_error($sformatf("gain word 100 after a write offered as cfg_rst_n rose reads 0x%h, expected the word written, 0x%h", table_word, new_word));
+    end
+
+    // gain read
+    access_after_cfg_reset(1'b0, address, '0, response, data);
+    $display("cfg_reset: gain read offered as cfg_rst_n rose answered %s 0x%h", response_name(response), data);
+    if (metal_rev == 4'd0) begin
+      if (response !== SLVERR || data !== '0)
+        record_error($sformatf("revision 0: gain read offered as cfg_rst_n rose answered %s 0x%h, expected its known fault, SLVERR 0",
+                               response_name(response), data));
+      else
+        $display("cfg_reset: revision 0's known fault seen as expected: the gain read was refused with SLVERR");
+    end else if (response !== OKAY || data !== table_word) begin
+      record_error($sformatf("gain read offered as cfg_rst_n rose answered %s 0x%h, expected OKAY 0x%h", response_name(response), data, table_word));
+    end
+
+    // STATUS read, answered while the fill that the reset started is in progress
+    access_after_cfg_reset(1'b0, ADDR_STATUS, '0, response, status);
+    offset = read_response_edge - (cfg_reset_edge + 4);
+    $display("cfg_reset: STATUS read offered as cfg_rst_n rose answered %s 0x%h, %0d edges after the fill started",
+             response_name(response), status, offset);
+    if (offset < 4 || offset > FILL_EDGES - 1)
+      fail_now($sformatf("bench: STATUS answered %0d edges after the fill started, not inside it with its lag", offset));
+    if (response !== OKAY)
+      record_error({"STATUS read offered as cfg_rst_n rose answered ", response_name(response)});
+    if (metal_rev == 4'd0) begin
+      if (status !== 32'h1)
+        record_error($sformatf("revision 0: STATUS read offered as cfg_rst_n rose gave 0x%h, expected its known fault, 0x1 (PIX_RESET set)", status));
+      else
+        $display("cfg_reset: revision 0's known fault seen as expected: STATUS read 0x1, PIX_RESET set with the pixel domain running");
+    end else if (status !== 32'h0) begin
+      record_error($sformatf("STATUS read offered as cfg_rst_n rose gave 0x%h, expected 0x0 (PIX_RESET clear, and GAINS_READY clear in the fill that the reset started)", status));
+    end
+
+    axi_write(address, old_word, 4'hF, OKAY);
+    check_read(address, old_word, '1, "gain word 100 restored");
+    check_reset_values();
   endtask
 
   task automatic run_axi();
@@ -2133,7 +2339,9 @@ module izola_rms_tb;
     sof_disabled_flag = '0;
     sof_edge = -1;
     response_edge = -1;
+    read_response_edge = -1;
     pix_reset_edge = -1;
+    cfg_reset_edge = -1;
     cfg_rise_parity = 1;
 
     if (!$value$plusargs("test=%s", test)) test = "rm_small";
