@@ -6,9 +6,9 @@ A1_DIR := build/$(BLOCK)_a1
 A1_DESIGN_JSON := design_a1.json
 A1_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_a1
 A1_CHECKS ?= check-clock-frozen-a1 check-clock-a1 check-scan-a1 check-reset-a1 check-floorplan-a1 check-lef-a1
-A1_INPUTS = $(A1_DIR)/base.odb $(A1_DIR)/base.slow.spef $(A1_DIR)/base.fast.spef $(FLOW_COMMON) $(FLOW_DIR)/stages/a1.tcl \
-  $(BLOCK_DIR)/a1_patch.txt $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/rule_nets.tcl $(FLOW_DIR)/lib/clock_report.tcl \
-  $(FLOW_DIR)/lib/revision.tcl $(CONSTRAINTS)
+A1_COMMON = $(FLOW_COMMON) $(BLOCK_DIR)/a1_patch.txt $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/rule_nets.tcl \
+  $(FLOW_DIR)/lib/clock_report.tcl $(FLOW_DIR)/lib/revision.tcl $(FLOW_DIR)/lib/metal_patch.tcl $(CONSTRAINTS)
+A1_INPUTS = $(A1_DIR)/base.odb $(A1_DIR)/base.slow.spef $(A1_DIR)/base.fast.spef $(FLOW_DIR)/stages/a1.tcl $(A1_COMMON)
 A1_RTL_FILES = $(shell jq -r '.files[]' $(A1_DESIGN_JSON))
 
 .PHONY: a1 signoff-a1 $(A1_CHECKS)
@@ -35,13 +35,22 @@ $(A1_DIR)/base.%.spef: $(BUILD_DIR)/final.odb
 	@mkdir -p $(A1_DIR)/stamps $(A1_DIR)/logs
 	cp $(BUILD_DIR)/final.$*.spef $@
 
-$(A1_DIR)/stamps/final.in: $(A1_DIR)/base.odb $(A1_DIR)/base.slow.spef $(A1_DIR)/base.fast.spef FORCE
+# Two sessions: the patch and a first route, and a second route that mends
+# what crosses the held nets (flow/stages/a1_mend.tcl).
+$(A1_DIR)/stamps/a1_route.in: $(A1_DIR)/base.odb $(A1_DIR)/base.slow.spef $(A1_DIR)/base.fast.spef FORCE
 	@mkdir -p $(A1_DIR)/stamps $(A1_DIR)/logs
 	@sha256sum $(A1_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(A1_DIR)/a1_route.odb: $(A1_DIR)/stamps/a1_route.in
+	BUILD_DIR=$(A1_DIR) $(OPENROAD) $(FLOW_DIR)/stages/a1.tcl 2>&1 | tee $(A1_DIR)/logs/a1.log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^a1:|DRT-0199|Found .* net violations" || true; }
+
+$(A1_DIR)/stamps/final.in: $(A1_DIR)/a1_route.odb FORCE
+	@sha256sum $(A1_DIR)/a1_route.odb $(A1_DIR)/base.odb $(FLOW_DIR)/stages/a1_mend.tcl $(A1_COMMON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(A1_DIR)/final.odb: $(A1_DIR)/stamps/final.in
-	BUILD_DIR=$(A1_DIR) $(OPENROAD) $(FLOW_DIR)/stages/a1.tcl 2>&1 | tee $(A1_DIR)/logs/a1.log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^a1:|^(PASS|FAIL) a1_clock|: worst setup|DRT-0199|Found .* net violations" || true; }
+	BUILD_DIR=$(A1_DIR) $(OPENROAD) $(FLOW_DIR)/stages/a1_mend.tcl 2>&1 | tee $(A1_DIR)/logs/a1_mend.log | { grep -E "^\[(ERROR|CRITICAL)|^Error|^a1:|^(PASS|FAIL) a1_clock|: worst setup|DRT-0199|Found .* net violations" || true; }
 
 $(A1_DIR)/final.gds: $(A1_DIR)/final.odb $(FLOW_DIR)/stages/stream.py
 	$(call stream,$(A1_DIR)/final.def,$@,$(A1_DIR)/logs/stream.log)

@@ -247,3 +247,60 @@ run on N2. What stands:
   ECO made from run J's database stopped at its own clock check (``eco:
   clock wires changed``), as its router mended J's routing faults across
   several configuration clock leaf nets.
+
+Runs P and Q: the crossing registers, pruned nets and a second route
+--------------------------------------------------------------------
+
+The A1 RTL removes the reset of each domain's copies of the other domain's
+state (``u_regs.u_pix_state_sync``, ``u_frame_ctrl.u_cfg_state_sync``,
+``cfg_ready_q``, ``write_toggle_q``). In metal, the six flops' ``RESET_B``
+pins leave their reset nets (``net13020``, ``net12448``) for tie-high nets
+of the base within 9 to 14 um (``net1843``, ``net1857``, ``net1856``,
+``net1659``). The base layers were rebuilt from an empty folder at
+``0f34994`` with the mended RTL (``make check-base-digest``: PASS).
+
+The stage now runs in two sessions (``flow/stages/a1.tcl``,
+``flow/stages/a1_mend.tcl``). A base net that loses a pin is routed again,
+unless it has a shape from Via3 up: ``net13020`` keeps its wire but for
+the paths to the freed pins (``prune_pins``, 6 of 48 paths). Pruning every
+such net (first try of P) left the spare ties' Metal2 over the cluster rows
+in the way of the new pins (44 violations after 20 passes). New pins of one
+net that share an anchor share one branch. The held region is a union of
+20 um tiles, and nets with a port are not held (holding one crashed the
+router in ``processBTermsAboveTopLayer``). The second session holds every
+base net near a change with all its shapes, the router's patch rectangles
+included, and routes the new nets, the re-routed nets and the neighbours
+that the first route moved afresh, since the router does not look again at
+a wire it reads as routed (run P's second route changed nothing).
+
+Run Q (``signoff run signoff/izola_rms_a1.toml --only
+routing,antenna,lvs,frozen,equiv,parasitics,electrical,slack``)::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       14 of 14 items passed
+    PASS  lvs          11 of 11 items passed
+    FAIL  routing      5 of 7 items passed: net1659 at 388.92, 440.16 um (one Via1 cut spacing, three Metal2 spaces)
+    FAIL  antenna      _08323_ on Metal3 at _29314_/B1, ratio 273.86 (at most 200)
+
+Both routers left 0 violations, no base net changed from Via3 up, every
+cell in its base place. Flow figures of Q: patch paths slow +5.803 / +0.543
+ns, fast +7.328 / +0.238 ns; clock insertion and skew equal to the base's
+(2.632 / 0.410 ns slow, 1.151 / 0.166 ns fast), largest sink shift +15.9 ps
+slow and +5.8 ps fast (``u_frame_ctrl.row_open_q``); 42 new wires, the
+longest ``a1_read5_terms_n`` at 1,729.6 um. Own checks on P's database
+(same patch list): ``scripts/scan_shift`` PASS (8 chains, 4,778 flops),
+``scripts/reset_xcheck`` PASS, floorplan with the used-spare rule PASS,
+clock report PASS. The full sign-off of P (``drc`` and ``lvs`` included)
+failed on ``routing``, ``antenna``, ``lvs`` (two shorts that Q removed) and
+``drc`` (not read further; Q's ``drc`` was not run).
+
+Open: ``net1659``'s branch stands beside its anchor's own via; the
+``_08323_`` branch, 1,046 um round congestion on Metal3, breaks the antenna
+rule at its anchor gate (an anchor at the net's driver, or a nearer source
+of the offset decode, would shorten it). The ECO revision made from P
+stopped at its own clock check: its router changed the three clock leaf
+nets that the A1 flops joined (``clknet_5_23__leaf_cfg_clk``,
+``clknet_leaf_31_clock_tap_1_net``, ``clknet_leaf_15_clock_tap_1_net``).

@@ -4,18 +4,24 @@
 # kind. Extracting here would rewrite the routed wires, which the detailed
 # router then rejects (DRT-1010). Scan is held as sign-off holds it, since
 # such a stage repairs nothing.
-proc load_start {tag sdc} {
-  read_db $::build_dir/base.odb
+# A later session of the same stage starts from its own database, without
+# parasitics (start base 0).
+proc load_start {tag sdc {start base} {extracted 1}} {
+  read_db $::build_dir/$start.odb
   read_libraries {slow fast}
   source $::platform_dir/setRC.tcl
   rc_estimates {slow fast}
   uplevel #0 source $::env(BLOCK_DIR)/route.tcl
-  rc_read $::build_dir/base {slow fast}
   set ::clock_tree_built 1
+  if {!$extracted} {
+    read_constraints $sdc 0
+    return
+  }
+  rc_read $::build_dir/$start {slow fast}
   read_constraints $sdc 0
-  report_stage $tag.base
-  report_stage $tag.base.fast fast
-  report_clock_sinks $tag.base
+  report_stage $tag.$start
+  report_stage $tag.$start.fast fast
+  report_clock_sinks $tag.$start
 }
 
 # Clock arrivals after a change against those before, from the arrival

@@ -18,11 +18,11 @@ Release 1.3 (`8843191`) is the latest signed-off release, and the figures below 
 
 ### Release 1.4 in work: revision A1
 
-The RTL now describes revision A1. `design.json` defines `IZOLA_REV_BASE`, which selects the function that the base revision was released with, and `design_a1.json` builds A1. What stands, with its runs (`runs/23_a1_patch.rst`):
+The RTL describes revision A1 (`ERRORS.SOF_DISABLED`, `INFO.METAL_REV` = 1, and each domain's copies of the other domain's state without reset, which mends a gain-table access refused after a configuration reset alone and a second row 0 fill after a pixel reset alone). `design.json` defines `IZOLA_REV_BASE`, which selects the function that the base revision was released with, faults included; `design_a1.json` builds A1. What stands, with its runs (`runs/23_a1_patch.rst`), at `0f34994` and the commit after it:
 
-- The base's layers still build exactly as release 1.3 built them. A fresh clone of `bf7d0a9`, built from an empty folder, gave `PASS base_digest` against `runs/base_digest_8843191.txt` (synthesized netlist, final netlist, and all 164,165 instances' cells and places), and every stage database from `2_scan.odb` to `11_route.odb` was byte-identical to release 1.3's. `make signoff` runs `check-base-digest` with the other own checks.
-- Function, on both configurations (`signoff run ... --only lock,design,bench,coverage,mutants`, this session): bench 16 of 16, coverage 99.7% of lines and branches, mutants 27 of 30 and 20 of 20 in control. The bench reads `INFO.METAL_REV` and expects the base's behaviour where it reads 0.
-- The metal patch (`flow/izola_rms/a1_patch.txt`, 13 spares of three clusters, three of them flops kept out of the scan chains) is made by `flow/stages/a1.tcl` on a copy of the base's routed database. In its best run (N2 in `runs/23`, the patch list and stage of this commit) the router leaves no violation, every cell, filler and diode stays in place, no base net changes from Via3 up, no clock wire changes but the three new leaf branches, and clock insertion and skew equal the base's to the picosecond at slow and fast. On that run sign-off passes `equiv` (the patched netlist against the A1 RTL synthesized alone), `rtl`, `frozen` (base layers, ports, pins, outline, clock tree, and every layer from Via3 up), `parasitics`, `electrical` and `slack`. A1 is **not signed off**: `routing` fails on a few places where a branch or a neighbour moved by the router comes too near a held net, and the rest of its run (DRC, LVS, antennas, gate simulation) was not made. The ECO revision has not been made again from A1, and A1's views, mask comparison, own checks and clean run are still to come.
+- The base's layers still build exactly as release 1.3 built them: rebuilt from an empty folder with the mended RTL, `make check-base-digest` gave PASS.
+- Function, bench 16 of 16 on both configurations, coverage 99.7%, mutants 27 of 30 and 20 of 20. The new checks of the `cfg_reset` and `pix_reset` runs failed on A1 before the mend and pass after it; on `METAL_REV` 0 they require revision 0's known behaviour.
+- The metal patch (`flow/izola_rms/a1_patch.txt`: 13 spares, 6 flops' reset pins moved to tie-high nets, two base cells' inputs) is made in two sessions (`flow/stages/a1.tcl`, `a1_mend.tcl`). In run Q both routers leave no violation, no base net changes from Via3 up, and every cell stays in place; sign-off passes `equiv`, `frozen`, `lvs`, `parasitics`, `electrical` and `slack`. A1 is **not signed off**: `routing` fails at one branch beside its anchor's via (`net1659`) and `antenna` at one long branch (`_08323_`, ratio 273.86), and DRC and the rest of Q's run were not made. The ECO revision made from A1 stopped at its clock check, and A1's views, mask comparison and the clean run are still to come.
 
 ### Release 1.3
 
@@ -77,7 +77,7 @@ Weaknesses that stand (release 1.3, and the work on release 1.4):
 
 - Revision A1 is not signed off, for the reasons above.
 - The three flops of A1 are outside the scan chains, which leaves about 40 stuck-at faults of the patch unobserved by scan (specification, Revision A1 in metal); no fault simulation was run.
-- `flow/stages/a1.tcl` keeps its own copy of the wire-to-shape walk of `flow/lib/reroute.tcl`, since that file is an input of the base's stages, which must stay as release 1.3 built them.
+- `flow/lib/metal_patch.tcl` keeps its own wire-to-shape walk beside that of `flow/lib/reroute.tcl`, since that file is an input of the base's stages, which must stay as release 1.3 built them.
 
 - In the post-route stage the router moved one trunk balance net (`clock_balance_net_21115728`) while the clock nets' rules were off; it keeps the router's wire at the default width, which the final extraction and sign-off time (`runs/21`).
 - The post-route stage's diode does not always lower a gate's layer-by-layer reading: in the probe P4 one gate read 193.66 before its diode and 194.07 after (`runs/20`). Where the router joins such a diode was not traced.
