@@ -48,3 +48,5 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 23_a1_patch.rst (N),"register names on the new flops' nets, nets with shapes from Via3 up held near the patch: 0 router violations, no base net changed from Via3 up; sign-off frozen, parasitics, electrical, slack pass; routing fails (4 places), equiv fails on error_event_q[5] (unreachable state decode)",A1 sign-off (fail),22678,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
 23_a1_patch.rst (N2),"as N with the frame controller's not-active decode of the A1 netlist (_13288_): 0 router violations, no base net changed from Via3 up; sign-off equiv, rtl, frozen, parasitics, electrical, slack pass; routing fails (2 Via1, 5 Metal2 spaces, 2 shorts at held nets' shapes)",A1 sign-off (fail),22678,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
 23_a1_patch.rst (N3),"held region widened to 250 um and nets within 3 um of an anchor held: 112 base nets moved, 11 router violations left after 20 passes; not kept",A1 route (fail),22678,,,,,,,11,4536.96 x 910.98,
+23_a1_patch.rst (P),"crossing registers' reset pins to tie-high nets, lost nets with Via3-up shapes pruned, second session holding every net near a change: 0 router violations; full sign-off fails routing, antenna, lvs (2 shorts) and drc",A1 sign-off (fail),22649,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
+23_a1_patch.rst (Q),"as P with the second session routing free nets afresh and router patches obstructed: 0 router violations; equiv, frozen, lvs, parasitics, electrical, slack pass; routing (net1659) and antenna (_08323_) fail",A1 sign-off (fail),22649,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
