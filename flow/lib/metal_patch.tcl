@@ -311,6 +311,41 @@ proc iterm_shapes {iterm} {
 }
 
 # whether the paths' shapes join every pin into one
+# The pins that a net's driver reaches through Metal1 to Metal3 and Via1 and
+# Via2 alone, the driver included; none where a port drives the net.
+proc driver_island {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm }
+  }
+  if {$driver eq "NULL"} { return {} }
+  set rest {}
+  foreach path [router_paths [$net getWire]] {
+    foreach shape [path_shapes $path] {
+      if {[lindex $shape 0] in {Metal1 Via1 Metal2 Via2 Metal3}} { lappend rest $shape }
+    }
+  }
+  set reached [iterm_shapes $driver]
+  set grew 1
+  while {$grew} {
+    set grew 0
+    set left {}
+    foreach shape $rest {
+      if {[touches [list $shape] $reached]} {
+        lappend reached $shape
+        set grew 1
+      } else {
+        lappend left $shape
+      }
+    }
+    set rest $left
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[touches [iterm_shapes $iterm] $reached]} { lappend pins $iterm }
+  }
+  return $pins
+}
 proc all_joined {shapes pins} {
   if {[llength $pins] < 2} { return 1 }
   set count [llength $shapes]

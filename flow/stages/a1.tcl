@@ -48,16 +48,34 @@ dict for {name pins} $lost {
   }
 }
 
-# New pins of one net that share an anchor share one branch.
+# A base signal net that gains a pin and has no shape from Via3 up is
+# routed again whole, as a net that loses one is: its branch would have
+# ended beside the anchor's own via, which the branch route cannot see
+# (run Q, net1659). Clock nets keep their wires and take branches.
+foreach name [dict keys $gained] {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+  if {[llength [upper [wire_paths [$net getWire]]]]} continue
+  dict set rerouted $name 1
+  dict unset gained $name
+}
+
+# New pins of one net that share an anchor share one branch. The anchor is
+# the nearest pin that the net's driver reaches on Metal1 to Metal3, so
+# that the branch adds no metal to a gate that only a wire from Via3 up
+# joins to the driver: a branch to the nearest pin of all broke the
+# antenna ratio of such a gate (run Q, _08323_ at _29314_/B1).
 set anchored {}
 dict for {name pins} $gained {
   set net [$block findNet $name]
+  set island [driver_island $net]
   foreach pin $pins {
     lassign [centre $pin] x y
     set anchor NULL
     set nearest 1e18
     foreach iterm [$net getITerms] {
       if {$iterm in $pins} continue
+      if {[llength $island] && $iterm ni $island} continue
       lassign [centre $iterm] ax ay
       set distance [expr {abs($ax - $x) + abs($ay - $y)}]
       if {$distance < $nearest} {
@@ -165,7 +183,7 @@ foreach step $plan {
 }
 puts "a1: $changed_pins pins changed, [dict size $created] nets created, [dict size $gained] base nets gain pins, [dict size $lost] base nets lose pins"
 foreach name [dict keys $rerouted] { odb::dbWire_destroy [[$block findNet $name] getWire] }
-puts "a1: [dict size $rerouted] base nets that lose a pin routed again: [join [dict keys $rerouted] {, }]"
+puts "a1: [dict size $rerouted] base nets that lose a pin, or gain one and have no shape from Via3 up, routed again: [join [dict keys $rerouted] {, }]"
 set index 0
 foreach entry $branches {
   lassign $entry net pins anchor

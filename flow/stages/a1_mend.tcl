@@ -42,7 +42,15 @@ foreach step $plan {
     dict set patched [$old getName] 1
     if {![llength [upper [wire_paths [$old getWire]]]]} { dict set rerouted [$old getName] 1 }
   }
-  if {[$base_block findNet $net_name] ne "NULL"} { dict set patched $net_name 1 }
+  set gain [$base_block findNet $net_name]
+  if {$gain ne "NULL"} {
+    dict set patched $net_name 1
+    # a signal net that gains a pin and has no shape from Via3 up was
+    # routed again whole (flow/stages/a1.tcl)
+    if {[$gain getSigType] ne "CLOCK" && [$gain getNonDefaultRule] eq "NULL" && ![llength [upper [wire_paths [$gain getWire]]]]} {
+      dict set rerouted $net_name 1
+    }
+  }
 }
 puts "a1: base has [dict size $base_wires] signal nets and [dict size $base_places] cells"
 
