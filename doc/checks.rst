@@ -143,3 +143,14 @@ It also holds the spare cells to their plan (specification, Spare cells). Every 
     SPARE_DB=build/izola_rms/final.odb SPARE_KIND=dff SPARE_NEAR=1000,300 SPARE_COUNT=5 openroad -no_init -exit scripts/spares.tcl
 
 The first writes ``doc/spares.rst`` (``make final`` does it too), and the others print the nearest free spares of a kind to a net's pins or to a point, with their distances.
+
+Clock wires of the ECO revision
+-------------------------------
+
+The ECO stage (``flow/stages/eco.tcl``) records every clock net's wire before its edits and after routing, and stops when any of them differs, because the tree is frozen. A wire is recorded as the set of its shapes: each segment at its layer's width, each via's boxes and each of the router's patch rectangles (``flow/lib/clock_wires.tcl``). The order of the wire's entries does not count, since the router writes some nets that it has read back in an order of its own with the same shapes: in run R of ``runs/23_a1_patch.rst`` it did so with the three leaf nets to which revision A1 appends its flops' branches, and a route of A1's database with no edit at all did the same.
+
+``tests/cases/eco_clock_wires_bad.tcl`` is the bad case, run by hand on a routed database::
+
+    CLOCK_DB=build/izola_rms_a1/base.odb openroad -no_init -exit tests/cases/eco_clock_wires_bad.tcl
+
+It writes one leaf net's wire again with its paths in reverse order, which must not count as a change, and then with one end of a segment moved by 0.48 um, which must be found. On the base database of run R it printed ``PASS eco_clock_wires_bad``. The earlier comparison, entry by entry, stopped the ECO stage made from run R's A1 on the three leaf nets, whose shapes in the two DEF files were the same.

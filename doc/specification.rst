@@ -304,7 +304,7 @@ Every input is tied low through the cluster's own tie cells, and every output is
 Revision A1 in metal
 ~~~~~~~~~~~~~~~~~~~~
 
-Revision A1 is built from the base revision's routed database by a change in wiring only. The new logic takes 13 spare cells of the clusters ``spare_06``, ``spare_07`` and ``spare_08``, listed pin by pin in ``flow/izola_rms/a1_patch.txt``. Every cell, filler and diode keeps its base place, and the new routes stay on Metal1 to Metal3, Via1 and Via2, so the masks from Via3 up are reused. The three used spare flops hold ``error_event_q[5]`` and ``error_hold_q[5]`` in the pixel domain and ``errors_q[5]`` in the configuration domain. Each is clocked from a leaf net of its own clock near it and reset from its domain's reset tree.
+Revision A1 is built from the base revision's routed database by a change in wiring only. The new logic takes 13 spare cells of the clusters ``spare_06``, ``spare_07`` and ``spare_08``, listed pin by pin in ``flow/izola_rms/a1_patch.txt``. Every cell, filler and diode keeps its base place, and the new routes stay on Metal1 to Metal3, Via1 and Via2, so the masks from Via3 up are reused. The three used spare flops hold ``error_event_q[5]`` and ``error_hold_q[5]`` in the pixel domain and ``errors_q[5]`` in the configuration domain. Each is clocked from a leaf net of its own clock near it and reset from its domain's reset tree. The six registers that copy the other domain's state (Resets) keep their cells, and each one's reset pin leaves its domain's reset tree for a tie-high net beside it, so that its tie cell drives two or three pins. A base net that gains a pin and has shapes from Via3 up keeps them, and its new pin is reached by a branch from the nearest pin that the net's driver reaches on Metal1 to Metal3, so that no gate that only an upper layer joins to the driver gains metal; a base net without such shapes is routed again whole.
 
 The used flops stay out of the scan chains. Their scan input and scan enable stay on the cluster's tie net, so in shift mode they keep capturing their functional input. Joining a chain in metal would cut two chain links for each flop and change the chain table, the shift test and the test program of the top, and the ECO revision would have to carry that change too. The flags that they hold are reached from the AXI port, where the bench tests them. Outside the chains, the chain table, ``scripts/scan_shift`` and the scan test of the top stay those of the base. The cost is the stuck-at faults of the patch that reach a chain only through these three flops: the event decode and the flag's set and clear logic, about 40 faults, which no scan pattern observes. The read terms of ``s_axi_rdata[4]`` and ``[5]`` are captured by chain flops and stay covered. No fault simulation was run to count them exactly.
 

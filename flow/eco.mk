@@ -5,7 +5,7 @@ ECO_DIR := build/$(BLOCK)_eco
 ECO_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco
 ECO_CHECKS ?= check-clock-frozen-eco check-clock-eco check-scan-eco check-reset-eco
 ECO_INPUTS = $(ECO_DIR)/base.odb $(ECO_DIR)/base.slow.spef $(ECO_DIR)/base.fast.spef $(FLOW_COMMON) $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/stages/eco_edit.tcl \
-  $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(FLOW_DIR)/lib/revision.tcl $(CONSTRAINTS) constraints/$(BLOCK).func_eco.sdc
+  $(BLOCK_DIR)/route.tcl $(FLOW_DIR)/lib/clock_report.tcl $(FLOW_DIR)/lib/revision.tcl $(FLOW_DIR)/lib/metal_patch.tcl $(FLOW_DIR)/lib/clock_wires.tcl $(CONSTRAINTS) constraints/$(BLOCK).func_eco.sdc
 
 .PHONY: eco signoff-eco $(ECO_CHECKS)
 

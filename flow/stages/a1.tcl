@@ -230,7 +230,41 @@ release_rule_nets a1 $held_routes
 # via, which would stand there twice. A branch via whose cut stands on or
 # within 0.3 um of a cut of the net's own goes too, where the net stays in
 # one piece without it, since the router could not see the net's via there
-# (runs/23).
+# (runs/23). Where the branch needs it to reach the pin, a via alone that
+# stands in line with such a via of the net's own, both up from the pin's
+# layer, gives way to a wire on the upper layer between the two (a bridge),
+# so that the two vias' pads no longer stand a notch apart (run R, _08006_:
+# Metal1 and Metal2 spacing on one net).
+proc bridge_path {path own_paths} {
+  if {[llength $path] != 4} { return {} }
+  lassign [lrange $path 2 3] point via
+  if {[lindex $point 0] ne "point" || [lindex $via 0] ni {tech_via via}} { return {} }
+  set cut [lindex $via 1]
+  if {[[lindex $path 0] getName] ne [[$cut getBottomLayer] getName]} { return {} }
+  lassign [lrange $point 1 2] x y
+  set best {}
+  foreach own $own_paths {
+    set last {}
+    foreach step [lrange $own 2 end] {
+      if {[lindex $step 0] eq "point"} {
+        set last [lrange $step 1 2]
+        continue
+      }
+      if {[lindex $step 0] ni {tech_via via} || ![llength $last]} continue
+      set other [lindex $step 1]
+      if {[[$other getBottomLayer] getName] ne [[$cut getBottomLayer] getName]} continue
+      if {[[$other getTopLayer] getName] ne [[$cut getTopLayer] getName]} continue
+      lassign $last u v
+      if {($u != $x && $v != $y) || ($u == $x && $v == $y)} continue
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$distance > [um 1.0]} continue
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $u $v] }
+    }
+  }
+  if {![llength $best]} { return {} }
+  lassign $best - u v
+  return [list [$cut getTopLayer] [lindex $path 1] [list point $x $y] [list point $u $v]]
+}
 proc merge_branch {net branch} {
   set own_paths [router_paths [$net getWire]]
   set own {}
@@ -256,6 +290,7 @@ proc merge_branch {net branch} {
   set pins {}
   foreach iterm [concat [$net getITerms] [$branch getITerms]] { lappend pins [iterm_shapes $iterm] }
   set dropped 0
+  set bridged 0
   set index 0
   while {$index < [llength $added]} {
     set shapes [path_shapes [lindex $added $index]]
@@ -272,6 +307,16 @@ proc merge_branch {net branch} {
         incr dropped
         continue
       }
+      set bridge [bridge_path [lindex $added $index] $own_paths]
+      if {[llength $bridge]} {
+        set trial [lreplace $added $index $index $bridge]
+        if {[all_joined [concat $own_shapes [lmap path $trial {path_shapes $path}]] $pins]} {
+          set added $trial
+          incr bridged
+          incr index
+          continue
+        }
+      }
     }
     incr index
   }
@@ -280,7 +325,7 @@ proc merge_branch {net branch} {
   encode_paths $copy $added
   [$net getWire] append $copy
   odb::dbWire_destroy $copy
-  return [list $repeated $dropped]
+  return [list $repeated $dropped $bridged]
 }
 
 # branches back into their nets
@@ -291,8 +336,8 @@ foreach entry $branches {
   if {$wire eq "NULL"} { error "a1: branch [$branch getName] of [$net getName] was not routed" }
   set paths [wire_paths $wire]
   puts "a1: branch [$branch getName] of [$net getName]: [llength $paths] segments and vias, [llength [upper $paths]] on Via3 or above"
-  lassign [merge_branch $net $branch] repeated dropped
-  puts "a1: branch [$branch getName] joined [$net getName], $repeated of its paths already in the net's wire left out, $dropped vias beside the net's own dropped"
+  lassign [merge_branch $net $branch] repeated dropped bridged
+  puts "a1: branch [$branch getName] joined [$net getName], $repeated of its paths already in the net's wire left out, $dropped vias beside the net's own dropped, $bridged bridged to it"
   foreach pin $pins { reconnect $pin $net }
   reconnect $anchor $net
   odb::dbNet_destroy $branch

@@ -1,25 +1,12 @@
 source $::env(FLOW_DIR)/lib/flow.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
 source $::env(FLOW_DIR)/lib/revision.tcl
+source $::env(FLOW_DIR)/lib/metal_patch.tcl
+source $::env(FLOW_DIR)/lib/clock_wires.tcl
 
 load_start eco constraints/$design.func_eco.sdc
 set block [ord::get_db_block]
 
-# Every clock net's wire is recorded entry by entry, to show afterwards
-# which of them the router took up.
-proc clock_wires {} {
-  set wires {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set wire [$net getWire]
-    set entries {}
-    if {$wire ne "NULL"} {
-      for {set i 0} {$i < [$wire length]} {incr i} { lappend entries [$wire getOpcode $i] [$wire getData $i] }
-    }
-    dict set wires [$net getName] $entries
-  }
-  return $wires
-}
 set base_wires [clock_wires]
 
 # spare cells stay where the base put them
