@@ -304,3 +304,91 @@ of the offset decode, would shorten it). The ECO revision made from P
 stopped at its own clock check: its router changed the three clock leaf
 nets that the A1 flops joined (``clknet_5_23__leaf_cfg_clk``,
 ``clknet_leaf_31_clock_tap_1_net``, ``clknet_leaf_15_clock_tap_1_net``).
+
+Runs R and S: whole re-routes, branches from the driver, a bridge
+-----------------------------------------------------------------
+
+The base was built again from an empty folder on a new machine at
+``07d30ae`` (``make final NUM_THREADS=8``, 56 minutes, the machine to
+itself), and its digest equals release 1.3's::
+
+    PASS base_digest: synthesized netlist, final netlist and 164165 instances' cells and places equal to runs/base_digest_8843191.txt
+
+Changes for run R (``f215211``), each from a failure of Q:
+
+- A base signal net that gains a pin and has no shape from Via3 up is
+  routed again whole, as one that loses a pin is, in place of a branch
+  (``net1659``'s branch had ended beside its anchor's own via, which the
+  branch route cannot see). In R, 23 base nets were routed again
+  whole: 11 that lose a pin (the spare clusters' tie nets among them) and
+  12 that only gain one (the four tie-high nets of the crossing registers,
+  the reset nets of the three used flops and five signal nets). Clock nets keep their wires and take branches.
+- A branch starts at the nearest pin that the net's driver reaches on
+  Metal1 to Metal3 (``driver_island`` in ``flow/lib/metal_patch.tcl``).
+  The nearest pin of all had put ``_08323_``'s branch on a gate that only
+  Metal4 joins to the driver, so its Metal3 counted against that gate
+  alone (ratio 273.86). In R the branch starts at the driver
+  ``_29183_/Y``: 220.6 um of wire, against 1,046 um in Q.
+
+Run R: both routers 0 violations, no base net changed from Via3 up, all
+cells in place, 42 new wires, the longest ``a1_error_flag_n`` at 526.4 um.
+``signoff run --only`` of every layout, logic and timing check but drc:
+``antenna`` now passes, and ``routing`` failed at one place::
+
+    FAIL  routing      5 of 7 items passed
+          fail rules/Metal_Spacing/Metal1: _08006_ at 440.178 432.830 um
+          fail rules/Metal_Spacing/Metal2: _08006_ at 440.160 432.788 um, _08006_ at 440.160 432.810 um
+
+``_08006_``'s branch reaches its driver's pin by a Via1 0.42 um below the
+net's own Via1 on the same pin, and the two vias' Metal1 and Metal2 pads
+stand 0.17 and 0.13 um apart on one net. ``equiv`` did not run, since
+A1's reference netlist had not been synthesized in that folder.
+
+Run S (``468bd2f``): where the branch needs such a via to reach the pin, a
+via alone in line with the net's own via, both up from the pin's layer,
+gives way to a Metal2 wire between the two (``bridge_path`` in
+``flow/stages/a1.tcl``); one bridge was made, on ``_08006_``. Both routers
+0 violations, no base net changed from Via3 up, 164,165 cells, fillers and
+diodes in their base places, 42 new wires, longest ``a1_error_flag_n`` at
+526.4 um. Flow figures (flow extraction with sign-off's RC): worst setup
++0.623 ns and hold +0.032 ns; patch paths slow setup +5.764 ns and hold
++0.537 ns, fast setup +7.314 ns and hold +0.235 ns; clock insertion and
+skew 2.632 / 0.410 ns slow and 1.151 / 0.166 ns fast, equal to the base's,
+largest sink shift +18.6 ps slow and +6.2 ps fast
+(``u_frame_ctrl.blank_done``). ``make a1``: masks changed Metal1, Via1,
+Metal2, Via2 and Metal3 only (``scripts/mask_compare.py``; XOR areas
+2.5, 1.5, 347.1, 12.0 and 758.0 um2), every layer from Via3 up unchanged.
+
+A whole ``signoff run signoff/izola_rms_a1.toml -j 5`` on S's database
+(not a clean run) passed every check it ran but ``record``, which has no
+row for A1 before a run with ``--record``::
+
+    SIGNOFF FAIL izola_rms_a1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+``drc`` took 2,610 s of that run. Own checks on S's database, run by hand:
+``a1_clock`` PASS, ``scan_shift`` PASS (8 chains, 4,778 flops),
+``reset_xcheck`` PASS, ``clock_report`` PASS (2.632 / 0.410 ns slow),
+floorplan and spare rules with the used spares PASS.
+
+The ECO revision from A1
+------------------------
+
+The ECO stage made from R's A1 database stopped at its clock check again,
+on the same three leaf nets as from P. Their shapes in the two DEF files
+were the same (sorted ``NETS`` lines equal); only the order of the entries
+differed. A route of A1's database with no edit at all, in a scratch
+session (``detailed_route`` with the rule nets held as the ECO holds them),
+rewrote the same three nets, with and without guides added over their
+branches, so the router writes back nets whose wire it reads in another
+order than its own. The ECO's comparison now takes each clock wire as the
+set of its shapes (``flow/lib/clock_wires.tcl``), and its bad case
+``tests/cases/eco_clock_wires_bad.tcl`` (a reversed wire unchanged, a moved
+segment found) passed on the base database.
+
+The ECO made from S's A1: 165 cells added, 33 moved, 66 removed (33
+diodes), 0 resized, 264 disturbed, 0.81% of 32,669; 231 nets routed again;
+462 spares in place; 0 of 1,395 clock wires changed; clock insertion and
+skew 2.632 / 0.410 ns slow and 1.151 / 0.166 ns fast, within 0.5 ps of
+A1's, largest sink shift -10.5 ps slow (``u_line_buffer.capture_b1_q[16]``);
+worst setup +0.629 ns, hold +0.032 ns (flow). Own checks by hand:
+``eco_clock``, ``scan_shift``, ``reset_xcheck`` and ``clock_report`` PASS.

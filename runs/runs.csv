@@ -50,3 +50,6 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 23_a1_patch.rst (N3),"held region widened to 250 um and nets within 3 um of an anchor held: 112 base nets moved, 11 router violations left after 20 passes; not kept",A1 route (fail),22678,,,,,,,11,4536.96 x 910.98,
 23_a1_patch.rst (P),"crossing registers' reset pins to tie-high nets, lost nets with Via3-up shapes pruned, second session holding every net near a change: 0 router violations; full sign-off fails routing, antenna, lvs (2 shorts) and drc",A1 sign-off (fail),22649,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
 23_a1_patch.rst (Q),"as P with the second session routing free nets afresh and router patches obstructed: 0 router violations; equiv, frozen, lvs, parasitics, electrical, slack pass; routing (net1659) and antenna (_08323_) fail",A1 sign-off (fail),22649,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
+23_a1_patch.rst (R),"base nets without Via3-up shapes that gain a pin routed again whole, branches from the driver's Metal1-Metal3 island: 0 router violations; antenna passes, routing fails at _08006_ (branch via 0.42 um from the net's own via)",A1 sign-off --only (fail),22649,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
+23_a1_patch.rst (S),"branch via in line with the net's own via bridged on Metal2: 0 router violations; whole sign-off passes every check but record (no row yet); own checks pass",A1 sign-off (record only),22649,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
+23_a1_patch.rst (S ECO),"ECO made from S's A1, clock wires compared as shapes: 0 of 1,395 clock wires changed, 264 cells disturbed (0.81%), own checks pass",ECO stage,22649,32768,0.629,,0.000,0.032,,0,4536.96 x 910.98,

@@ -18,11 +18,13 @@ Release 1.3 (`8843191`) is the latest signed-off release, and the figures below 
 
 ### Release 1.4 in work: revision A1
 
-The RTL describes revision A1 (`ERRORS.SOF_DISABLED`, `INFO.METAL_REV` = 1, and each domain's copies of the other domain's state without reset, which mends a gain-table access refused after a configuration reset alone and a second row 0 fill after a pixel reset alone). `design.json` defines `IZOLA_REV_BASE`, which selects the function that the base revision was released with, faults included; `design_a1.json` builds A1. What stands, with its runs (`runs/23_a1_patch.rst`), at `0f34994` and the commit after it:
+The RTL describes revision A1 (`ERRORS.SOF_DISABLED`, `INFO.METAL_REV` = 1, and each domain's copies of the other domain's state without reset, which mends a gain-table access refused after a configuration reset alone and a second row 0 fill after a pixel reset alone). `design.json` defines `IZOLA_REV_BASE`, which selects the function that the base revision was released with, faults included; `design_a1.json` builds A1. What stands at this commit, with its runs (`runs/23_a1_patch.rst`):
 
 - The base's layers still build exactly as release 1.3 built them: rebuilt from an empty folder with the mended RTL, `make check-base-digest` gave PASS.
 - Function, bench 16 of 16 on both configurations, coverage 99.7%, mutants 27 of 30 and 20 of 20. The new checks of the `cfg_reset` and `pix_reset` runs failed on A1 before the mend and pass after it; on `METAL_REV` 0 they require revision 0's known behaviour.
-- The metal patch (`flow/izola_rms/a1_patch.txt`: 13 spares, 6 flops' reset pins moved to tie-high nets, two base cells' inputs) is made in two sessions (`flow/stages/a1.tcl`, `a1_mend.tcl`). In run Q both routers leave no violation, no base net changes from Via3 up, and every cell stays in place; sign-off passes `equiv`, `frozen`, `lvs`, `parasitics`, `electrical` and `slack`. A1 is **not signed off**: `routing` fails at one branch beside its anchor's via (`net1659`) and `antenna` at one long branch (`_08323_`, ratio 273.86), and DRC and the rest of Q's run were not made. The ECO revision made from A1 stopped at its clock check, and A1's views, mask comparison and the clean run are still to come.
+- The metal patch (`flow/izola_rms/a1_patch.txt`: 13 spares, 6 flops' reset pins moved to tie-high nets, two base cells' inputs) is made in two sessions (`flow/stages/a1.tcl`, `a1_mend.tcl`). In run S (`468bd2f`, `runs/23_a1_patch.rst`) both routers leave no violation, no base net changes from Via3 up, every cell stays in place, and the masks that change are Metal1, Via1, Metal2, Via2 and Metal3. A whole sign-off run on that database (a working run, not a clean one) passed every check but `record`, which has no row for A1 before a run with `--record`; every own check passed on it by hand.
+- The ECO revision is made from A1's routed database: 264 cells disturbed (0.81%), 0 of 1,395 clock wires changed, clock within 0.5 ps of A1's, own checks passing by hand. Its whole sign-off on that database was still running at this commit.
+- Open: the clean `make signoff SIGNOFF_FLAGS=--record` of all three revisions from an empty folder, whose verdicts alone will sign A1 and the ECO revision off; A1's views and the LEF comparison come with it.
 
 ### Release 1.3
 
