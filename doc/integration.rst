@@ -89,13 +89,14 @@ The chains hold all 4,778 functional flops and are the same in both revisions. T
 Revision A1
 -----------
 
-A1 changes only wiring on the base revision's layers. Every cell, filler and diode, the spare cells among them, stays where the base put it, and the new logic is built from 13 spare cells of three clusters (``flow/izola_rms/a1_patch.txt``). A1 is not yet signed off (``runs/23_a1_patch.rst``), and the points below are what its sign-off must show. For the top:
+A1 changes only wiring on the base revision's layers. Every cell, filler and diode, the spare cells among them, stays where the base put it, and the new logic is built from 13 spare cells of three clusters (``flow/izola_rms/a1_patch.txt``). The same wiring change mends the reset of the six registers that copy the other clock domain's state (specification, Resets): their reset pins move from the reset trees to tie-high nets. Figures are those of run S (``runs/23_a1_patch.rst``). For the top:
 
-- The LEF abstract is equal to the base's (``make check-lef-a1`` compares the two files; not yet run), so the block's place, pins, blockages and supply stripes are unchanged.
-- The gate netlist changes. The used spares join the logic, and three spare flops become registers (``error_event_q[5]``, ``error_hold_q[5]`` and ``errors_q[5]``). The top must take A1's netlist and timing views in place of the base's, under the same file names in ``build/izola_rms_a1/views/``.
-- The masks of Metal1 to Metal3, Via1 and Via2 change, and every layer from Via3 up is that of the base (``scripts/mask_compare.py`` on the two GDS writes ``build/izola_rms_a1/reports/masks.txt``). In the best patch run so far one neighbouring net still lost a Via3.
-- The clock insertion delay and skew are those of the base at the slow and fast corners to the picosecond in the patch runs so far (flow extraction), and the port budgets are unchanged.
+- The LEF abstract is equal to the base's (``make check-lef-a1`` compares the two files: PASS on run S), so the block's place, pins, blockages and supply stripes are unchanged.
+- The gate netlist changes. The used spares join the logic, three spare flops become registers (``error_event_q[5]``, ``error_hold_q[5]`` and ``errors_q[5]``), and six registers lose their reset. The top must take A1's netlist and timing views in place of the base's, under the same file names in ``build/izola_rms_a1/views/``.
+- The masks of Metal1, Via1, Metal2, Via2 and Metal3 change, and every layer from Via3 up is that of the base (``scripts/mask_compare.py`` on the two GDS writes ``build/izola_rms_a1/reports/masks.txt``).
+- The clock insertion delay and skew are those of the base at the slow and fast corners (2.632 / 0.410 ns and 1.151 / 0.166 ns, flow extraction with sign-off's RC); the largest single sink shift is 18.6 ps at the slow corner. The port budgets are unchanged.
 - The three new flops stay out of the scan chains, so the chains, ``scan_chains.txt`` and the scan test of the top are those of the base.
+- Both resets must be held low together for at least three ``cfg_clk`` cycles at power-up (interface), since the six registers have no reset of their own.
 
 Left to the top
 ---------------
