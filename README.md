@@ -2,9 +2,9 @@
 
 Izola-RMS is the front end of the logic die of a stacked 108 MP image sensor with a 3x3 nona colour filter array. It corrects the crosstalk of every raw pixel with per-zone, per-position gains, and then either bins each 3x3 cell to one pixel or remosaics the frame to a full-resolution Bayer pattern, at three pixels per cycle. It is one flat IHP SG13G2 block, `izola_rms`, clocked at 118 MHz, with ten 512x64 line banks, two 256x32 gain macros and an AXI4-Lite configuration port. The die carries two instances, each handling one half-row of up to 6,144 pixels.
 
-The block comes in two released revisions with the same ports, function, outline, clock tree and scan chains. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan, which selects it. The ECO revision, made by a script from the routed base, moves the outputs to the east edge for the next stepping and meets its tighter pixel budgets (4.4 ns input, 4.6 ns output).
+The block comes in two released revisions with the same ports, function, outline, clock tree and scan chains. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan, which selects it. The ECO revision, made by a script from a routed database (A1's since revision A1, the base's in release 1.3), moves the outputs to the east edge for the next stepping and meets its tighter pixel budgets (4.4 ns input, 4.6 ns output).
 
-A third revision is in work for release 1.4: revision A1, the base with a functional change made in metal only on its spare cells (``ERRORS.SOF_DISABLED`` and ``INFO.METAL_REV``), from which the ECO revision is to be made again. Its RTL, bench and documents have landed, but its layout is not yet signed off (below).
+A third revision is in work for release 1.4: revision A1, the base with a functional change made in metal only on its spare cells (``ERRORS.SOF_DISABLED`` and ``INFO.METAL_REV``), from which the ECO revision is to be made again. It also mends two faults of a reset of one clock domain alone, which the base revision keeps as released. A1 and the ECO revision made from it are signed off by a clean run (below), but release 1.4 has not been made.
 
 <img src="doc/layout.png" alt="layout of the base revision" width="100%">
 
@@ -14,17 +14,26 @@ The pictures are the GDS of the signed-off revisions (base above, ECO below), dr
 
 ## Status
 
-Release 1.3 (`8843191`) is the latest signed-off release, and the figures below are its own. Release 1.4 is open, and the state of its work at the current commit is given first.
+Release 1.3 (`8843191`) is the latest release. Revision A1 and the ECO revision made from it are signed off by the clean run of `runs/24_clean_signoff_a1.rst`, whose figures are given first; no release has been made of them yet.
 
-### Release 1.4 in work: revision A1
+### Revision A1 and the ECO revision made from it
 
-The RTL describes revision A1 (`ERRORS.SOF_DISABLED`, `INFO.METAL_REV` = 1, and each domain's copies of the other domain's state without reset, which mends a gain-table access refused after a configuration reset alone and a second row 0 fill after a pixel reset alone). `design.json` defines `IZOLA_REV_BASE`, which selects the function that the base revision was released with, faults included; `design_a1.json` builds A1. What stands at this commit, with its runs (`runs/23_a1_patch.rst`):
+The RTL describes revision A1 (`ERRORS.SOF_DISABLED`, `INFO.METAL_REV` = 1, and each domain's copies of the other domain's state without reset, which mends a gain-table access refused after a configuration reset alone and a second row 0 fill after a pixel reset alone). `design.json` defines `IZOLA_REV_BASE`, which selects the function that the base revision was released with, faults included; `design_a1.json` builds A1.
 
-- The base's layers still build exactly as release 1.3 built them: rebuilt from an empty folder with the mended RTL, `make check-base-digest` gave PASS.
-- Function, bench 16 of 16 on both configurations, coverage 99.7%, mutants 27 of 30 and 20 of 20. The new checks of the `cfg_reset` and `pix_reset` runs failed on A1 before the mend and pass after it; on `METAL_REV` 0 they require revision 0's known behaviour.
-- The metal patch (`flow/izola_rms/a1_patch.txt`: 13 spares, 6 flops' reset pins moved to tie-high nets, two base cells' inputs) is made in two sessions (`flow/stages/a1.tcl`, `a1_mend.tcl`). In run S (`468bd2f`, `runs/23_a1_patch.rst`) both routers leave no violation, no base net changes from Via3 up, every cell stays in place, and the masks that change are Metal1, Via1, Metal2, Via2 and Metal3. A whole sign-off run on that database (a working run, not a clean one) passed every check but `record`, which has no row for A1 before a run with `--record`; every own check passed on it by hand.
-- The ECO revision is made from A1's routed database: 264 cells disturbed (0.81%), 0 of 1,395 clock wires changed, clock within 0.5 ps of A1's, own checks passing by hand. Its whole sign-off on that database was still running at this commit.
-- Open: the clean `make signoff SIGNOFF_FLAGS=--record` of all three revisions from an empty folder, whose verdicts alone will sign A1 and the ECO revision off; A1's views and the LEF comparison come with it.
+- Sign-off: one clean `make signoff SIGNOFF_FLAGS=--record` of `468bd2f` (fresh clone, empty build folder, 2 hours 55 minutes; later commits change only documents and records) gave `SIGNOFF PASS izola_rms: 29 passed`, `SIGNOFF PASS izola_rms_a1: 30 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with every own check passing on all three (floorplan and spare rules, clock limits, clock against the start at both corners, scan shift, four-state reset, base digest, A1's LEF equal to the base's). `--release` was not run.
+- The base's layers still build exactly as release 1.3 built them (`make check-base-digest` PASS in that run).
+- Function: bench 16 of 16 on both configurations, coverage 99.7%, mutants 27 of 30 and 20 of 20. The checks `run_first_access_after_cfg_reset` (run `cfg_reset`) and `run_pixel_reset_fills` (run `pix_reset`) failed on A1 before the mend and pass after it; on `METAL_REV` 0 they require revision 0's known behaviour.
+- The metal patch (`flow/izola_rms/a1_patch.txt`: 13 spares, 6 flops' reset pins moved to tie-high nets, two base cells' inputs) is made in two sessions (`flow/stages/a1.tcl`, `a1_mend.tcl`): no cell, filler or diode moves, no base net changes from Via3 up, and the masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Paths through the patch: slow setup +5.764 / hold +0.537 ns, fast +7.314 / +0.235 ns; clock insertion and skew equal to the base's at both corners (largest sink shift +18.6 ps slow); longest new wire 526.4 um (`runs/23_a1_patch.rst`, run S).
+- The ECO revision is made from A1's routed database: 264 cells disturbed (0.81%; sign-off 0.708%), 0 of 1,395 clock wires changed, every spare in place.
+
+| figure (sign-off, ns) | base | A1 | ECO |
+|---|---|---|---|
+| func setup, slow | +0.623 | +0.623 | +0.629 |
+| func hold, fast | +0.032 | +0.032 | +0.032 |
+| func setup, fast | +3.536 | +3.536 | +2.896 |
+| shift hold, fast | +0.055 | +0.055 | +0.055 |
+
+The ECO's functional mode is `func_eco`, with its tighter pixel budgets. All figures are from the run of `runs/24_clean_signoff_a1.rst`.
 
 ### Release 1.3
 
@@ -77,7 +86,9 @@ CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `b53ab8f` (7 passe
 
 Weaknesses that stand (release 1.3, and the work on release 1.4):
 
-- Revision A1 is not signed off, for the reasons above.
+- The base revision keeps the two faults of a reset of one domain alone as released (specification, Resets); only A1 and the ECO revision made from it carry the mend.
+- The layer-by-layer antenna reading (`scripts/strict_antenna`) was not run on the GDS of A1 or of the ECO revision made from it; sign-off's `antenna` and `drc` passed on both.
+- Revision A1 and the ECO made from it are not yet a release: `--release` was not run on them.
 - The three flops of A1 are outside the scan chains, which leaves about 40 stuck-at faults of the patch unobserved by scan (specification, Revision A1 in metal); no fault simulation was run.
 - `flow/lib/metal_patch.tcl` keeps its own wire-to-shape walk beside that of `flow/lib/reroute.tcl`, since that file is an input of the base's stages, which must stay as release 1.3 built them.
 
@@ -99,7 +110,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants of revision A1 and the bench of the base function through `signoff`, the model check, the flow through detailed placement with its checks, the floorplan check on good and bad inputs, `signoff run --early` on the placed database, the mutant walk and the base-digest comparison on its bad case |
-| `make signoff` | everything that is out of date for every revision: the base from synthesis to GDS, A1 from the base's routed database (`make a1`), the ECO revision from A1's (`make eco`), the views of all three (`make views`) and the layout pictures, then `signoff run` on `signoff/izola_rms.toml`, `signoff/izola_rms_a1.toml` and `signoff/izola_rms_eco.toml` side by side (five threads each) and the project's own checks on every final database; every part runs even after a failure, and `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` passes the command's flag through (the command takes one of them in a run). At this commit it does not pass, because A1 is not signed off |
+| `make signoff` | everything that is out of date for every revision: the base from synthesis to GDS, A1 from the base's routed database (`make a1`), the ECO revision from A1's (`make eco`), the views of all three (`make views`) and the layout pictures, then `signoff run` on `signoff/izola_rms.toml`, `signoff/izola_rms_a1.toml` and `signoff/izola_rms_eco.toml` side by side (five threads each) and the project's own checks on every final database; every part runs even after a failure, and `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` passes the command's flag through (the command takes one of them in a run). Its last clean run passed on all three revisions (`runs/24_clean_signoff_a1.rst`) |
 | `make signoff-base` | the base revision alone, the command and its own checks |
 | `make signoff-eco` | the ECO revision alone, the command and its own checks (clock, scan shift, reset) |
 | `make a1` | revision A1 in `build/izola_rms_a1/`: the metal patch on a copy of the base's `final.odb`, its GDS, headline timing, layer-by-layer mask comparison with the base (`scripts/mask_compare.py`) and the spare table; `build/izola_rms_a1/synth.v` is the A1 RTL synthesized alone, equivalence's reference |
