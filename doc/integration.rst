@@ -3,7 +3,7 @@ Izola-RMS integration notes
 
 ``izola_rms`` is delivered to the owner of the logic die as a hard macro. The base revision has its pixel outputs on the south edge, under the output packer of the current floorplan. Revision A1 is the base revision with a functional change made in metal only (``ERRORS.SOF_DISABLED`` and ``INFO.METAL_REV``, see Revision A1 below). The ECO revision, made from A1, moves the same outputs to the east edge for the next stepping, in which the packer moves east, and meets the tighter pixel budgets of that floorplan. All three have the same cell name, ports, outline, power grid, clock tree and scan chains, so each fits the same place in the die.
 
-From release 1.4 on, the current floorplan of the packer selects revision A1, and the die is built with the views of A1. Until A1 is signed off, release 1.3 and its base revision stand. When the top-level owner approves the floorplan of the next stepping, all views of A1 are replaced by those of the ECO revision, which have the same file names (see Views). At the boundary only the output pins and the pixel budgets change. The base revision stays buildable at its release, and its base layers are those of A1.
+From release 1.4 on, the current floorplan of the packer selects revision A1, and the die is built with the views of A1. A1 and the ECO revision made from it are signed off (``runs/24_clean_signoff_a1.rst``) but not yet released; until release 1.4 is made, release 1.3 and its base revision stand. When the top-level owner approves the floorplan of the next stepping, all views of A1 are replaced by those of the ECO revision, which have the same file names (see Views). At the boundary only the output pins and the pixel budgets change. The base revision stays buildable at its release, and its base layers are those of A1.
 
 Pins
 ----
@@ -89,7 +89,7 @@ The chains hold all 4,778 functional flops and are the same in both revisions. T
 Revision A1
 -----------
 
-A1 changes only wiring on the base revision's layers. Every cell, filler and diode, the spare cells among them, stays where the base put it, and the new logic is built from 13 spare cells of three clusters (``flow/izola_rms/a1_patch.txt``). The same wiring change mends the reset of the six registers that copy the other clock domain's state (specification, Resets): their reset pins move from the reset trees to tie-high nets. Figures are those of run S (``runs/23_a1_patch.rst``). For the top:
+A1 changes only wiring on the base revision's layers. Every cell, filler and diode, the spare cells among them, stays where the base put it, and the new logic is built from 13 spare cells of three clusters (``flow/izola_rms/a1_patch.txt``). The same wiring change mends the reset of the six registers that copy the other clock domain's state (specification, Resets): their reset pins move from the reset trees to tie-high nets. Figures are those of run S (``runs/23_a1_patch.rst``), which the clean run of ``runs/24_clean_signoff_a1.rst`` repeated. For the top:
 
 - The LEF abstract is equal to the base's (``make check-lef-a1`` compares the two files: PASS on run S), so the block's place, pins, blockages and supply stripes are unchanged.
 - The gate netlist changes. The used spares join the logic, three spare flops become registers (``error_event_q[5]``, ``error_hold_q[5]`` and ``errors_q[5]``), and six registers lose their reset. The top must take A1's netlist and timing views in place of the base's, under the same file names in ``build/izola_rms_a1/views/``.
