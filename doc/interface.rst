@@ -17,7 +17,7 @@ port                  dir    meaning
 ``pix_in_data[29:0]`` in     three pixels, leftmost in bits 9:0
 ===================== ====== =========================================
 
-South edge, west third (base revision), or east edge (ECO revision), ``pix_clk``:
+South edge, west third (revision A1), or east edge (ECO revision), ``pix_clk``:
 
 ====================== ====== =========================================
 port                   dir    meaning
@@ -28,7 +28,7 @@ port                   dir    meaning
 ``pix_out_data[29:0]`` out    three pixels, leftmost in bits 9:0
 ====================== ====== =========================================
 
-In the ECO revision the output pins are Metal3 pins of 0.72 x 0.2 um on the east edge of the die (x = 4,536.96 um), one every 3.78 um (nine Metal3 tracks). They lie in the middle of the channel between the bank rows, which is the only part of the east edge that the banks leave open on Metal1 to Metal4, and each one is on the row planned for its own output register, so every output wire runs east along one row. They run from south to north in the order in which the base revision's pins run from west to east along the south edge, so the packer keeps its bit order when it moves east. Each pin centre lies on a Metal3 track of the block (pitch 0.42 um from the die origin, so 395.22 um is track 941).
+In the ECO revision the output pins are Metal3 pins of 0.72 x 0.2 um on the east edge of the die (x = 4,536.96 um), one every 3.78 um (nine Metal3 tracks). They lie in the middle of the channel between the bank rows, which is the only part of the east edge that the banks leave open on Metal1 to Metal4, and each one is on the row planned for its own output register, so every output wire runs east along one row. They run from south to north in the order in which A1's pins run from west to east along the south edge, so the packer keeps its bit order when it moves east. Each pin centre lies on a Metal3 track of the block (pitch 0.42 um from the die origin, so 395.22 um is track 941).
 
 The order follows the packer's current pins. The floorplan of the next stepping is not yet approved by the top-level owner, so the order must be confirmed then. A different order changes only the pin list of the ECO script. The port buffer and the repeaters of each output then stand on its pin's row, and the register's net turns to that row at the register end (at most 33 rows, 125 um), with the same cell counts.
 
@@ -113,7 +113,7 @@ offset name             access reset     fields
 
 Bits not listed read 0 and ignore writes. Values outside the stated ranges give unspecified output but never stop the block: the next frame with legal values is processed exactly. ``STATUS.PIX_RESET`` lags the pixel domain by the two-stage synchronizer, and the other ``STATUS`` bits and ``FRAME_COUNT`` by up to two ``cfg_clk`` cycles. ``ERRORS`` bits are set by the pixel domain and cleared by writing 1. A flag raised by the beat that the rising ``pix_clk`` edge T samples is set in ``ERRORS`` at the first rising ``cfg_clk`` edge from T + 2 on. A write to ``ERRORS`` takes effect at the edge at which its ``s_axi_bvalid`` rises. A pixel reset clears the pending capture of the pixel domain but not the register, so a flag is lost when the pixel domain enters reset before the edge that would set it. A flag whose edge falls while the configuration domain is in reset, from the edge at which it enters reset to the edge at which it leaves, is lost too. ``FRAME_COUNT`` is cleared by the pixel reset.
 
-``INFO.METAL_REV`` tells software which function it runs on. It reads 1 in revision A1 and in the ECO revision made from it, and 0 in the base revision, whose ``ERRORS`` has no bit 5 (it reads 0 and ignores writes).
+``INFO.METAL_REV`` tells software which function it runs on. It reads 1 in revision A1 and in the ECO revision made from it. The value 0 is that of the base revision of release 1.3, which is not handed off since release 1.4.
 
 Gain table
 ----------
@@ -138,8 +138,8 @@ register or gain write while waiting for ``pix_in_sof``         a new row 0 fill
 beat in the two cycles after ``pix_rst_n`` falls                taken as usual; the pixel domain enters reset at the second rising ``pix_clk`` edge, and ``pix_out_valid`` is low from then on
 AXI access in the two cycles after ``cfg_rst_n`` falls          may be taken; a transaction without its response at the second rising ``cfg_clk`` edge is lost
 beat in the first cycle after ``pix_rst_n`` rises               ignored: the synchronizer and then the row 0 fill run first
-AXI access in the first cycle after ``cfg_rst_n`` rises         waits: the ready outputs rise after the two-stage synchronizer releases, and the access is then taken (base revision: a gain-table access is answered SLVERR and not done, and ``STATUS.PIX_RESET`` reads 1)
-``pix_in_sof`` while the snapshot has ``ENABLE`` clear          no frame starts; ``SOF_DISABLED`` alone, whatever the blanking before it (base revision: no flag)
+AXI access in the first cycle after ``cfg_rst_n`` rises         waits: the ready outputs rise after the two-stage synchronizer releases, and the access is then taken
+``pix_in_sof`` while the snapshot has ``ENABLE`` clear          no frame starts; ``SOF_DISABLED`` alone, whatever the blanking before it
 ``pix_in_sof`` during a frame or before a row 0 set is cached   the frame is dropped; ``SOF_EARLY`` and ``FRAME_DROPPED``, and never ``SOF_DISABLED``, whatever ``ENABLE`` holds
 ``CTRL`` write changing ``ENABLE`` near a ``pix_in_sof``        with no fill in progress and no frame active, the ``pix_in_sof`` sees the new ``ENABLE`` when it is sampled two or more edges after the edge at which ``s_axi_bvalid`` rises, and the old one otherwise
 flag set at the edge at which a write of 1 clears it            the flag stays set; a flag set at an earlier edge is cleared
@@ -149,4 +149,4 @@ short row, long row, blanking under 32 cycles                   the frame is aba
 ``pix_in_valid`` low inside a row                               allowed; the output beats are delayed by the gaps
 =============================================================== ====================================================================================================================================================
 
-Revision A1 flags a ``pix_in_sof`` that meets ``ENABLE`` clear. In the base revision such a ``pix_in_sof`` is ignored without a flag, ``FRAME_COUNT`` does not count it and ``STATUS`` does not show it. Software that enables the block after the readout sequencer has started streaming therefore cannot tell a frame that the block ignored from one that was never sent. A ``pix_in_sof`` before a row 0 set is cached sets only ``SOF_EARLY`` and ``FRAME_DROPPED``, as before, because software already sees it.
+``SOF_DISABLED`` flags a ``pix_in_sof`` that meets ``ENABLE`` clear, so that software that enables the block after the readout sequencer has started streaming can tell a frame that the block ignored from one that was never sent. A ``pix_in_sof`` before a row 0 set is cached sets only ``SOF_EARLY`` and ``FRAME_DROPPED``, because software already sees it.

@@ -125,7 +125,7 @@ The row 0 fill starts when the pixel reset ends, after the last row of a frame, 
 
 The block records whether a complete row 0 set has been read into the cache since the last frame ended, a frame was abandoned, or the pixel reset ended. A ``pix_in_sof`` in the wait state, or in the fill or drop state once such a set is cached, starts an active frame when the snapshot has ``ENABLE`` set. The fill in progress and any fill pending behind it are then cancelled, and the frame starts with the cache as it stands. When the snapshot has ``ENABLE`` clear, no frame starts, ``SOF_DISABLED`` is set and the fills go on. A ``pix_in_sof`` that arrives before a complete set has been cached, or during an active frame (a row other than ``FRAME_ROWS``), starts a dropped frame and sets ``SOF_EARLY`` and ``FRAME_DROPPED``, whatever ``ENABLE`` holds. The fill in progress then goes on.
 
-``SOF_DISABLED`` was added in revision A1. In the base revision a ``pix_in_sof`` with ``ENABLE`` clear is ignored without a flag, ``FRAME_COUNT`` does not count it and ``STATUS`` does not show it. Software that enables the block after the readout sequencer has started streaming therefore cannot tell a frame that the block ignored from one that was never sent. A ``pix_in_sof`` that arrives before a complete row 0 set is cached does not set ``SOF_DISABLED``, even with ``ENABLE`` clear, because it already sets ``SOF_EARLY`` and ``FRAME_DROPPED`` and software sees it. ``SOF_DISABLED`` thus means exactly that a frame would have started there but ``ENABLE`` was clear. It is the only flag that such a ``pix_in_sof`` sets, and the blanking before it is not checked, because no frame starts.
+``SOF_DISABLED`` lets software that enables the block after the readout sequencer has started streaming tell a frame that the block ignored from one that was never sent. A ``pix_in_sof`` that arrives before a complete row 0 set is cached does not set ``SOF_DISABLED``, even with ``ENABLE`` clear, because it already sets ``SOF_EARLY`` and ``FRAME_DROPPED`` and software sees it. ``SOF_DISABLED`` thus means exactly that a frame would have started there but ``ENABLE`` was clear. It is the only flag that such a ``pix_in_sof`` sets, and the blanking before it is not checked, because no frame starts.
 
 Because ``ENABLE`` is read from the snapshot, a ``CTRL`` write acts on a ``pix_in_sof`` only through the fill that it starts. When no fill is in progress and no frame is active, a ``pix_in_sof`` sampled two or more edges after the edge at which the write's ``s_axi_bvalid`` rises sees the new ``ENABLE``, and one sampled earlier sees the old.
 
@@ -144,7 +144,7 @@ Until the domain enters reset it works as usual: beats are taken, output beats l
 
 A pixel reset alone clears the pixel pipeline, the counters, the gain cache and the error capture of the pixel domain. The registers and the gain table keep their contents. When the reset ends, the row 0 fill starts and beats are dropped until the first ``pix_in_sof`` after it. An AXI access to the gain table while the pixel domain is in reset completes with SLVERR, and a write then changes nothing. An access that has already reached the gain macro when the domain enters reset is completed and answered OKAY, so a gain-table write is done exactly when it is answered OKAY.
 
-A configuration reset alone returns the registers to their reset values, which clears ``ENABLE``. The pixel domain finishes the frame in progress with its snapshot. The row 0 fill that the reset starts, at the fourth rising ``pix_clk`` edge after the edge at which the configuration domain enters reset or after the fill then in progress, takes ``ENABLE`` clear. A ``pix_in_sof`` sampled before it starts can still start a frame with the earlier snapshot. The AXI port is not ready (``awready``, ``wready``, ``arready`` low, no response pending) while the configuration logic is in reset. Each domain's reset state reaches the other domain through a two-stage synchronizer. In revision A1 these synchronizers, and the pixel domain's copies of the register-write toggle and of the configuration reset state, have no reset, so a reset of one domain alone never makes them disagree with the other domain. They are unknown after power-up until the other domain's reset has taken effect, so at power-up both inputs must be held low together for at least three ``cfg_clk`` cycles. In the base revision they are cleared by their own domain's reset. There, a gain-table access in the first two ``cfg_clk`` edges after a configuration reset alone is answered SLVERR and not done, and ``STATUS.PIX_RESET`` reads 1 meanwhile. A pixel reset alone after an odd number of register writes also runs a second row 0 fill, so ``GAINS_READY`` comes 13 edges later. The configuration registers are reset synchronously, so no snapshot holds a partly cleared value, and no fill starts when the reset ends.
+A configuration reset alone returns the registers to their reset values, which clears ``ENABLE``. The pixel domain finishes the frame in progress with its snapshot. The row 0 fill that the reset starts, at the fourth rising ``pix_clk`` edge after the edge at which the configuration domain enters reset or after the fill then in progress, takes ``ENABLE`` clear. A ``pix_in_sof`` sampled before it starts can still start a frame with the earlier snapshot. The AXI port is not ready (``awready``, ``wready``, ``arready`` low, no response pending) while the configuration logic is in reset. Each domain's reset state reaches the other domain through a two-stage synchronizer. These synchronizers, and the pixel domain's copies of the register-write toggle and of the configuration reset state, have no reset, so a reset of one domain alone never makes them disagree with the other domain: an AXI access in the first cycle after the configuration domain leaves reset is taken as usual, and a pixel reset alone runs one row 0 fill whatever the number of earlier register writes. They are unknown after power-up until the other domain's reset has taken effect, so at power-up both inputs must be held low together for at least three ``cfg_clk`` cycles. The configuration registers are reset synchronously, so no snapshot holds a partly cleared value, and no fill starts when the reset ends.
 
 Registers that drive SRAM inputs are reset synchronously, so a reset never changes a macro input between clock edges. The reset paths from each synchronizer are timed as clocked paths with recovery and removal checks, those into the other domain within one ``pix_clk`` period, and carry no timing exception. Only the reset ports themselves have a delay bound in place of a clocked budget.
 
@@ -304,7 +304,7 @@ Every input is tied low through the cluster's own tie cells, and every output is
 Revision A1 in metal
 ~~~~~~~~~~~~~~~~~~~~
 
-Revision A1 is built from the base revision's routed database by a change in wiring only. The new logic takes 13 spare cells of the clusters ``spare_06``, ``spare_07`` and ``spare_08``, listed pin by pin in ``flow/izola_rms/a1_patch.txt``. Every cell, filler and diode keeps its base place, and the new routes stay on Metal1 to Metal3, Via1 and Via2, so the masks from Via3 up are reused. The three used spare flops hold ``error_event_q[5]`` and ``error_hold_q[5]`` in the pixel domain and ``errors_q[5]`` in the configuration domain. Each is clocked from a leaf net of its own clock near it and reset from its domain's reset tree. The six registers that copy the other domain's state (Resets) keep their cells, and each one's reset pin leaves its domain's reset tree for a tie-high net beside it, so that its tie cell drives two or three pins. A base net that gains a pin and has shapes from Via3 up keeps them, and its new pin is reached by a branch from the nearest pin that the net's driver reaches on Metal1 to Metal3, so that no gate that only an upper layer joins to the driver gains metal; a base net without such shapes is routed again whole.
+Revision A1 is built from the base revision's routed database by a change in wiring only. The base revision, released in release 1.3, is not handed off since release 1.4: its function (``IZOLA_REV_BASE``) and layout stay in the tree only as the frozen source of A1's cells and layers. The new logic takes 13 spare cells of the clusters ``spare_06``, ``spare_07`` and ``spare_08``, listed pin by pin in ``flow/izola_rms/a1_patch.txt``. Every cell, filler and diode keeps its base place, and the new routes stay on Metal1 to Metal3, Via1 and Via2, so the masks from Via3 up are reused. The three used spare flops hold ``error_event_q[5]`` and ``error_hold_q[5]`` in the pixel domain and ``errors_q[5]`` in the configuration domain. Each is clocked from a leaf net of its own clock near it and reset from its domain's reset tree. The six registers that copy the other domain's state (Resets) keep their cells, and each one's reset pin leaves its domain's reset tree for a tie-high net beside it, so that its tie cell drives two or three pins. A base net that gains a pin and has shapes from Via3 up keeps them, and its new pin is reached by a branch from the nearest pin that the net's driver reaches on Metal1 to Metal3, so that no gate that only an upper layer joins to the driver gains metal; a base net without such shapes is routed again whole.
 
 The used flops stay out of the scan chains. Their scan input and scan enable stay on the cluster's tie net, so in shift mode they keep capturing their functional input. Joining a chain in metal would cut two chain links for each flop and change the chain table, the shift test and the test program of the top, and the ECO revision would have to carry that change too. The flags that they hold are reached from the AXI port, where the bench tests them. Outside the chains, the chain table, ``scripts/scan_shift`` and the scan test of the top stay those of the base. The cost is the stuck-at faults of the patch that reach a chain only through these three flops: the event decode and the flag's set and clear logic, about 40 faults, which no scan pattern observes. The read terms of ``s_axi_rdata[4]`` and ``[5]`` are captured by chain flops and stay covered. No fault simulation was run to count them exactly.
 
@@ -318,7 +318,7 @@ The same stage repairs hold once more, on the routed database's own extraction w
 ECO revision
 ------------
 
-The next stepping moves the output packer east of the block. The ECO revision therefore moves every ``pix_out_*`` pin to the east edge and meets the tighter pixel budgets of 4.4 ns input delay and 4.6 ns output delay. The base revision stays as it was signed off, and both are delivered. The ECO revision is made by a script on a copy of the base revision's routed database, and the RTL and the base revision's scripts and database are not changed. It is timed in mode ``func_eco`` (``func`` with the ECO budgets) and ``shift``.
+The next stepping moves the output packer east of the block. The ECO revision therefore moves every ``pix_out_*`` pin to the east edge and meets the tighter pixel budgets of 4.4 ns input delay and 4.6 ns output delay. Revision A1 stays as it was signed off, and both are delivered. The ECO revision is made by a script on a copy of A1's routed database, and the RTL and A1's scripts and database are not changed. Below, the base revision is the revision that the ECO starts from, A1. A1 keeps every cell and place of the base revision of release 1.3 and its layers from Via3 up (Revision A1 in metal), and the figures given for the base revision below were measured on that revision of release 1.3. It is timed in mode ``func_eco`` (``func`` with the ECO budgets) and ``shift``.
 
 Edits
 ~~~~~
