@@ -54,3 +54,4 @@ record,change,stage reached,synth cells,placed cells,wns func (ns),wns flow (ns)
 23_a1_patch.rst (S),"branch via in line with the net's own via bridged on Metal2: 0 router violations; whole sign-off passes every check but record (no row yet); own checks pass",A1 sign-off (record only),22649,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
 23_a1_patch.rst (S ECO),"ECO made from S's A1, clock wires compared as shapes: 0 of 1,395 clock wires changed, 264 cells disturbed (0.81%), own checks pass",ECO stage,22649,32768,0.629,,0.000,0.032,,0,4536.96 x 910.98,
 24_clean_signoff_a1.rst,"clean make signoff --record of 468bd2f from an empty folder, three revisions: SIGNOFF PASS izola_rms (29), izola_rms_a1 (30), izola_rms_eco (30), every own check passing",sign-off (pass),22780,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,
+25_release_1_4.rst,"make signoff --release of 6389f97 (documents, records and the clean run's generated files against 468bd2f) in the build of runs/24: SIGNOFF PASS izola_rms (30), izola_rms_a1 (31), izola_rms_eco (31), every own check passing; release 1.4",release (pass),22780,32669,0.623,,0.000,0.032,,0,4536.96 x 910.98,

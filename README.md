@@ -14,9 +14,15 @@ The pictures are drawn from GDS by `flow/stages/picture.py`: above the base revi
 
 ## Status
 
-Release 1.3 (`8843191`) is the latest release. Release 1.4, revision A1 and the ECO revision made from it, is made from this commit: its `make signoff SIGNOFF_FLAGS=--release` runs in the build of the clean run of `runs/24_clean_signoff_a1.rst`, and this README names the release once that run has passed. Every figure below is from that clean run of `468bd2f` (fresh clone, empty build folder, 2 hours 55 minutes; later commits change only documents and records) unless another source is named.
+Release 1.4 is commit `6389f97`, the latest release: revision A1 and the ECO revision made from it, both **signed off**. One clean `make signoff SIGNOFF_FLAGS=--record` of `468bd2f` (fresh clone, empty build folder, 2 hours 55 minutes, `runs/24_clean_signoff_a1.rst`; `6389f97` adds only documents, records and the files that run generated) and then `make signoff SIGNOFF_FLAGS=--release` of `6389f97` in the same build, with no flow stage rebuilt (57 minutes, `runs/25_release_1_4.rst`), gave these verdicts with `--release`:
 
-- Sign-off: `SIGNOFF PASS izola_rms_a1: 30 passed` and `SIGNOFF PASS izola_rms_eco: 30 passed`, with the base as A1's frozen source `SIGNOFF PASS izola_rms: 29 passed`. Every own check passed on all three (floorplan and spare rules, clock limits, clock against the start at both corners, scan shift, four-state reset, base digest, A1's LEF equal to the base's).
+    SIGNOFF PASS izola_rms_a1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS izola_rms_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS izola_rms: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The last is the base revision as A1's frozen source. Every own check passed in both runs. Every figure below is from the clean run, which the release run repeated (`record` passed on all three), unless another source is named.
+
+- Sign-off of the clean run with `--record`: `SIGNOFF PASS izola_rms_a1: 30 passed`, `SIGNOFF PASS izola_rms_eco: 30 passed`, `SIGNOFF PASS izola_rms: 29 passed`. The own checks (floorplan and spare rules, clock limits, clock against the start at both corners, scan shift, four-state reset, base digest, A1's LEF equal to the base's) passed on all three in both runs.
 - Function: bench 16 of 16 on A1's RTL, coverage 99.7%, mutants 27 of 30 and 20 of 20; gate simulation of the twelve bench runs passes from four initial states on A1's synthesized and final netlists and on the ECO revision's final netlist. Among the bench's checks, `run_first_access_after_cfg_reset` (run `cfg_reset`: a gain-table write, a gain-table read and a `STATUS` read in the first `cfg_clk` cycle after a configuration reset alone, each answered OKAY with `PIX_RESET` clear) and `run_pixel_reset_fills` (run `pix_reset`: one row 0 fill and `GAINS_READY` within 24 edges after a pixel reset alone, behind an odd and an even number of register writes) pass in each of these.
 - The metal patch (`flow/izola_rms/a1_patch.txt`: 13 spares, 6 flops' reset pins moved to tie-high nets, two base cells' inputs) is made in two sessions (`flow/stages/a1.tcl`, `a1_mend.tcl`): no cell, filler or diode moves, no base net changes from Via3 up, and the masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Paths through the patch: slow setup +5.764 / hold +0.537 ns, fast +7.314 / +0.235 ns; clock insertion and skew equal to the base's at both corners (largest sink shift +18.6 ps slow); longest new wire 526.4 um (`runs/23_a1_patch.rst`, run S).
 - The ECO revision is made from A1's routed database: 264 cells disturbed (0.81%; sign-off 0.708%), 0 of 1,395 clock wires changed, every spare in place.
@@ -51,7 +57,7 @@ CI (`.ci/run` with an empty HOME, in a fresh clone) passed at the landing of `bf
 
 ### Releases
 
-Each release is named by its commit, and earlier releases stay at theirs. Releases 1.0 to 1.3 handed off the base revision and an ECO revision made from it; each was signed off by a clean `make signoff SIGNOFF_FLAGS=--record` and then `make signoff SIGNOFF_FLAGS=--release` in the same build, with no stage rebuilt, and every own check passing (release 1.2 aside, below).
+Each release is named by its commit, and earlier releases stay at theirs. Releases 1.0 to 1.3 handed off the base revision and an ECO revision made from it, release 1.4 revision A1 and the ECO revision made from A1. Each was signed off by a clean `make signoff SIGNOFF_FLAGS=--record` and then `make signoff SIGNOFF_FLAGS=--release` in the same build, with no flow stage rebuilt, and every own check passing (release 1.2 aside, below).
 
 | release | commit | date | what changed | verdicts with `--release` |
 |---|---|---|---|---|
@@ -59,12 +65,12 @@ Each release is named by its commit, and earlier releases stay at theirs. Releas
 | 1.1 | `f8ed0fd` | 2026-12-20 | two bench checks that catch mutants which survived release 1.0 (case `rm_origin`, a direct reset pulse in scan mode) and the clean sign-off of `runs/16_clean_signoff.rst`, with no change to the RTL, constraints or flow | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.2 | `1acb6c4` | 2026-12-21 | spare-cell clusters, the flow's timing and extraction at sign-off's RC, diodes at the bank address and enable pins; both revisions rebuilt, the clean run of `runs/19_clean_signoff.rst`. Own checks all pass but the ECO's clock comparison (`eco_clock`, skew +12.0 ps at slow against 10 ps) | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
 | 1.3 | `8843191` | 2026-12-21 | the clock branch rule, the post-route stage (hold on the routed extraction, diodes from 180 in the layer-by-layer antenna reading) and the trunk-space stage; both revisions rebuilt, the clean run of `runs/22_trunk_space.rst`. Every own check passes, the ECO's clock comparison included | `SIGNOFF PASS izola_rms: 30 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` |
+| 1.4 | `6389f97` | 2026-12-22 | revision A1 (`ERRORS.SOF_DISABLED`, `INFO.METAL_REV`, the copies of the other clock domain's state without reset), made in Metal1 to Metal3 on the base's spare cells, is handed off in place of the base, and the ECO revision is made from it; the base stays only as A1's frozen source. The clean run of `runs/24_clean_signoff_a1.rst`, the release run of `runs/25_release_1_4.rst` | `SIGNOFF PASS izola_rms_a1: 31 passed`, `SIGNOFF PASS izola_rms_eco: 31 passed` (base as frozen source: `SIGNOFF PASS izola_rms: 30 passed`) |
 
 The flow's own timing agreed with sign-off's to 0.0 ps on every worst slack per mode and corner and on the ten worst endpoints, and to 0.5 ps on the clock tree, on both revisions of release 1.3 (`scripts/correlation.py`, table in `runs/22`); it was not compared on A1. The flow's headline figure at its final stage is lower because its constraints leave `scan_en` live at the functional period, which no sign-off mode times.
 
 Weaknesses that stand:
 
-- Release 1.4 is not yet made: its `--release` run is the next step (above).
 - The three flops of A1 are outside the scan chains, which leaves about 40 stuck-at faults of the patch unobserved by scan (specification, Revision A1 in metal); no fault simulation was run.
 - `flow/lib/metal_patch.tcl` keeps its own wire-to-shape walk beside that of `flow/lib/reroute.tcl`, since that file is an input of the base's stages, which must stay as release 1.3 built them.
 - In the post-route stage the router moved one trunk balance net (`clock_balance_net_21115728`) while the clock nets' rules were off; it keeps the router's wire at the default width, which the final extraction and sign-off time (`runs/21`).
