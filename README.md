@@ -53,7 +53,7 @@ The last is the base revision as A1's frozen source. Every own check passed in b
 
 The ECO's functional mode is `func_eco`, with its tighter pixel budgets.
 
-CI (`.ci/run` with an empty HOME, in a fresh clone) passed at the landing of `bf7b440` in 805 s. At release 1.3, `66d400d`: 6 passed, 22 minutes while the clean run shared the machine.
+CI (`.ci/run` with an empty HOME, in a fresh clone) passed at `2ce5a97`, run by hand with eight threads and the machine otherwise idle: 7 passed, 0 failed, 836 s. It passed at the landing of `bf7b440` in 805 s. At release 1.3, `66d400d`: 6 passed, 22 minutes while the clean run shared the machine.
 
 ### Releases
 
